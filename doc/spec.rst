@@ -134,12 +134,15 @@ H0       t+4       t+4         Header cache         Tag word and header out of
                                                     hit
 H1       t+5       t+5         Header cache         Header register, issue
                                                     checks, plane constants
-                                                    loaded into the lanes
-E0       t+6, t+7  t+6         Lanes, tile buffer   Partial sums, and the row
-                                                    read of a quad on an
+                                                    loaded into the lanes as
+                                                    sum and carry
+E0       t+6, t+7  t+6         Lanes, tile buffer   Carry-save sum, and the
+                                                    row read of a quad on an
                                                     expanded tile
 E1       t+8       t+7         Lanes, tile buffer   Final sum, shift and range
-                                                    check, row data captured
+                                                    check, row data captured,
+                                                    the quad's own fields read
+                                                    from the replay buffer
 C        t+9       t+8         Compare stage        Depth function, pass mask,
                                                     merge, change decision, mask
                                                     push
@@ -150,9 +153,14 @@ M        t+10      t+9         Mask output          ``mask_*`` register, in
 =======  ========  ==========  ===================  ==============================
 
 H1 forms the constants ``C + 16 + 32 A quad_x + 32 B quad_y`` of both planes
-and loads them with the slopes into the lane input register. Each lane has a
-fixed sample position within the quad, so the lanes add only
-constant-coefficient products of A and B. At 8 lanes a quad stays two cycles
+and loads them with the slopes into the lane input register, each constant
+as a sum and a carry, so that H1 has no carry chain. Each lane has a fixed
+sample position within the quad, so the lanes add only constant-coefficient
+products of A and B: E0 compresses the constant's sum and carry and one
+shifted slope for each set bit of the position into a sum and a carry, and
+E1 makes the one carry-propagate addition. The plane fitter likewise keeps
+C as a registered sum and carry and adds them in the cycle in which C is
+used. At 8 lanes a quad stays two cycles
 in E0, the first for samples 0 to 7 and the second for samples 8 to 15, so
 lane j evaluates samples j and j + 8, and the row read is presented in the
 second E0 cycle.
@@ -219,10 +227,18 @@ H1 only with fresh data. An E0 quad whose row read is not granted stays in
 E0, and the quads behind it wait. A write-back read is granted whenever no
 write is presented, so evictions and flushes are never starved.
 
-When the tag word or header of a line is written at the edge at which the H0
-quad on that line moves to H1, H1 takes the written value. A tag write to the
-line of a quad held in H1 updates that quad's copy of the tag word and its
-hit.
+When the tag word of a line is written at the edge at which the H0 quad on
+that line moves to H1, H1 takes the written value. A header is bypassed
+only from the refit loop's write: a fill writes its header while the missing
+quad holds H1, so no quad moves to H1 at that edge. The refit's match is
+registered in the cycle before its write, from the line that H0 holds or
+takes then. A tag write to the line of a quad held in H1 updates that quad's
+copy of the tag word and its hit.
+
+The E0 row grant and the service sequencer's header-port grant are formed a
+second time in the pipeline control and in the tile sequencer, from the
+same flops as in the arrays, so that the issue decision and the sequencer
+do not wait on a round trip.
 
 4 Depth compression
 ===================
@@ -443,7 +459,9 @@ with E0 to W empty.
 ---------------------
 
 The replay buffer holds every quad from the cycle it is taken from F until
-its mask is pushed at C. Its five entries cover a quad in each of H0, H1,
+its mask is pushed at C. The quad's depths, coverage and tag are read from
+its entry in E1, one-hot by entry, into a register that C compares from.
+Its five entries cover a quad in each of H0, H1,
 E0, E1 and C, so quads flow at one a cycle, and ``quad_out_ready`` is 0
 while it is full and no quad completes. In the cycle in which a refitting
 quad is in W, every younger quad in H0 to C is squashed, with no mask push
@@ -504,7 +522,8 @@ probe and the write-back.
 A flush starts only once the settings unit has drained the quads (section
 8.3). The tile sequencer then reads lines 0 to 255 in turn, writes back every
 valid dirty tile as WRITE_HDR or WRITE_TILE, and invalidates every valid
-line. Every slot is freed at the end, and the flush is done once the memory
+line. Every slot is freed one cycle after the walk leaves line 255, from a
+registered decode, and the flush is done once the memory
 port has sent the last beat after the last line. A new flush starts only
 after the flush request has been seen low.
 
@@ -752,21 +771,28 @@ Unit             Gated registers                               8 lanes  16 lanes
 ===============  ============================================  =======  ========
 Input stage      I0 to I2 and the converters                   1        1
 Quad FIFO        F and spare data                              1        1
-Replay buffer    One for each quad entry                       5        5
+Replay buffer    One for each quad entry, read register for C  6        6
 Header cache     H1 select mask and format, plane 0, plane 1   3        3
 Lanes            Lane input register                           1        1
-Lanes            Partial sums, one for each group of four      2        4
+Lanes            Sum and carry, one for each group of four     2        4
 Lanes            Results, one for each group and half          4        4
 Plane fitter     Slopes and reference samples, constant        2        2
 Tile buffer      W row, captured row, write-back row           3        3
 Tile buffer      Owner line of each slot                       64       64
 Memory port      One for each response-buffer beat             8        8
-Total                                                          94       96
+Total                                                          95       97
 ===============  ============================================  =======  ========
 
 Groups of fewer than 64 bits keep plain load enables, as do the H1 quad
 fields, whose enable is the end of the issue chain, and the dirty and slot
 used bits, which are set and cleared one bit at a time.
+
+The input stage's gate opens on ``quad_ready`` rather than on an accepted
+quad, since ``quad_valid`` arrives too late in the cycle for the gate's
+enable. I0 therefore also captures words that are not valid, which
+``i0_valid`` marks, and clocks its 576 data flops in every cycle in which
+``quad_ready`` is 1 whether or not a quad arrives. That clock power is spent
+while the block is ready and idle.
 
 10 Floorplan
 ============

@@ -99,7 +99,8 @@ module zrop #(
   logic         issue_take;
   logic         complete;
   logic         rewind;
-  logic [4:0]   c_entry;
+  logic         store_read_load;
+  logic [4:0]   store_read_entry;
   logic [383:0] c_depth;
   logic [15:0]  c_coverage;
   logic [23:0]  c_tag;
@@ -123,6 +124,8 @@ module zrop #(
   logic         refit_read;
   logic         refit_write;
   logic [7:0]   refit_line;
+  logic [7:0]   refit_write_line;
+  logic         refit_write_next;
   logic [31:0]  refit_tag_word;
   logic         refit_expanded;
   logic         refit_update;
@@ -132,7 +135,6 @@ module zrop #(
   logic         service_write_header;
   logic [7:0]   service_line;
   logic [31:0]  service_tag_word;
-  logic         service_grant;
   logic [21:0]  read_tag_word;
 
   // Pipeline
@@ -182,7 +184,7 @@ module zrop #(
   // Tile buffer
   logic         read_request;
   logic [7:0]   read_address;
-  logic         read_grant;
+  logic         write_pending;
   logic         capture_row;
   logic [7:0]   capture_address;
   logic         capture_forward;
@@ -232,6 +234,7 @@ module zrop #(
   logic         rsp_header_valid;
   logic         rsp_header_ready;
   logic [255:0] rsp_header;
+  logic         rsp_expanded;
   logic         rsp_row_valid;
   logic         rsp_row_ready;
   logic [383:0] rsp_row_data;
@@ -291,7 +294,8 @@ module zrop #(
     .next_row      (next_row),
     .complete      (complete),
     .rewind        (rewind),
-    .read_entry    (c_entry),
+    .read_load     (store_read_load),
+    .read_entry    (store_read_entry),
     .read_depth    (c_depth),
     .read_coverage (c_coverage),
     .read_tag      (c_tag),
@@ -315,6 +319,8 @@ module zrop #(
     .refit_read           (refit_read),
     .refit_write          (refit_write),
     .refit_line           (refit_line),
+    .refit_write_line     (refit_write_line),
+    .refit_write_next     (refit_write_next),
     .refit_tag_word       (refit_tag_word),
     .refit_expanded       (refit_expanded),
     .refit_update         (refit_update),
@@ -330,7 +336,6 @@ module zrop #(
     .service_line         (service_line),
     .service_tag_word     (service_tag_word),
     .service_header       (rsp_header[249:0]),
-    .service_grant        (service_grant),
     .read_tag_word        (read_tag_word),
     .h1_valid             (h1_valid),
     .h1_index             (h1_index),
@@ -383,7 +388,8 @@ module zrop #(
     .lanes_in_range    (lanes_in_range),
     .read_request      (read_request),
     .read_address      (read_address),
-    .read_grant        (read_grant),
+    .write_pending     (write_pending),
+    .wb_read           (wb_read),
     .capture_row       (capture_row),
     .capture_address   (capture_address),
     .capture_forward   (capture_forward),
@@ -395,7 +401,8 @@ module zrop #(
     .w_load_address    (w_load_address),
     .w_load_write      (w_load_write),
     .next_free_slot    (next_free_slot),
-    .c_entry           (c_entry),
+    .read_load         (store_read_load),
+    .read_entry        (store_read_entry),
     .c_depth           (c_depth),
     .c_coverage        (c_coverage),
     .c_tag             (c_tag),
@@ -458,7 +465,7 @@ module zrop #(
     .scan_en            (scan_en),
     .read_request       (read_request),
     .read_address       (read_address),
-    .read_grant         (read_grant),
+    .write_pending      (write_pending),
     .capture_row        (capture_row),
     .capture_address    (capture_address),
     .capture_forward    (capture_forward),
@@ -533,6 +540,8 @@ module zrop #(
     .refit_read           (refit_read),
     .refit_write          (refit_write),
     .refit_line           (refit_line),
+    .refit_write_line     (refit_write_line),
+    .refit_write_next     (refit_write_next),
     .refit_tag_word       (refit_tag_word),
     .refit_expanded       (refit_expanded),
     .service_read         (service_read),
@@ -541,7 +550,6 @@ module zrop #(
     .service_write_header (service_write_header),
     .service_line         (service_line),
     .service_tag_word     (service_tag_word),
-    .service_grant        (service_grant),
     .read_tag_word        (read_tag_word),
     .h1_header            (h1_header),
     .check_line           (check_line),
@@ -572,7 +580,7 @@ module zrop #(
     .wb_row_valid         (wb_row_valid),
     .wb_row_ready         (wb_row_ready),
     .rsp_header_valid     (rsp_header_valid),
-    .rsp_expanded         (rsp_header[248]),
+    .rsp_expanded         (rsp_expanded),
     .rsp_header_ready     (rsp_header_ready),
     .rsp_row_valid        (rsp_row_valid),
     .rsp_row_ready        (rsp_row_ready),
@@ -618,6 +626,7 @@ module zrop #(
     .rsp_header_valid (rsp_header_valid),
     .rsp_header_ready (rsp_header_ready),
     .rsp_header       (rsp_header),
+    .rsp_expanded     (rsp_expanded),
     .rsp_row_valid    (rsp_row_valid),
     .rsp_row_ready    (rsp_row_ready),
     .rsp_row_data     (rsp_row_data),

@@ -23,6 +23,8 @@ module zrop_header_cache (
   input  logic          refit_read,
   input  logic          refit_write,
   input  logic [7:0]    refit_line,
+  input  logic [7:0]    refit_write_line,
+  input  logic          refit_write_next,
   input  logic [31:0]   refit_tag_word,
   input  logic          refit_expanded,
   input  logic          refit_update,
@@ -40,7 +42,6 @@ module zrop_header_cache (
   input  logic [7:0]    service_line,
   input  logic [31:0]   service_tag_word,
   input  logic [249:0]  service_header,
-  output logic          service_grant,
   output logic [21:0]   read_tag_word,
 
   // H1 stage
@@ -73,6 +74,7 @@ module zrop_header_cache (
   // again.
   logic service_access;
   logic refit_access;
+  logic service_grant;
   logic front_port;
   logic front_read;
   logic h0_stay;
@@ -99,9 +101,22 @@ module zrop_header_cache (
   assign write_line     = refit_access ? refit_line : service_line;
   assign tag_write_data = refit_write ? refit_tag_word : service_tag_word;
 
-  // Bits 255:250 are kept at zero
-  assign header_write_data = refit_write ? {7'b0, refit_expanded, h1_header[247:0]}
-                                         : {6'b0, service_header};
+  // Bits 255:250 are kept at zero. The data select is a copy of
+  // refit_write, registered here from the refit's next state, so that its
+  // 256 loads stay off the state flop.
+  logic refit_write_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refit_write_copy <= 1'b0;
+    end
+    else begin
+      refit_write_copy <= refit_write_next;
+    end
+  end
+
+  assign header_write_data = refit_write_copy ? {7'b0, refit_expanded, h1_header[247:0]}
+                                              : {6'b0, service_header};
 
   // The front reads whenever a quad is in H0 or arriving, even in a cycle
   // in which H0 empties, so that the enable does not wait for the issue
@@ -161,10 +176,16 @@ module zrop_header_cache (
   // H0
   // --------------------------------------------------------------------------
 
-  assign h0_move    = h0_valid & h0_fresh & (~h1_valid | h1_release) & ~front_hold & ~rewind;
+  // The rewind is left out of the move where it makes no difference: the
+  // store ignores the take in a rewind, and the header register may take
+  // the quad that a rewind stops, because H1 is emptied
+  logic h0_advance;
+
+  assign h0_advance = h0_valid & h0_fresh & (~h1_valid | h1_release) & ~front_hold;
+  assign h0_move    = h0_advance & ~rewind;
   assign h0_stay    = h0_valid & ~h0_move & ~rewind;
   assign h0_load    = (~h0_valid | h0_move) & next_valid & ~rewind;
-  assign issue_take = h0_load;
+  assign issue_take = (~h0_valid | h0_advance) & next_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,17 +207,40 @@ module zrop_header_cache (
     end
   end
 
-  // Tag compare, with any write in this cycle bypassed to H1
+  // Tag compare, with any write in this cycle bypassed to H1. A write
+  // takes rf_line or sv_line, never W's line, so the matches use those.
   logic [31:0]  h0_tag_word;
   logic [249:0] h0_header;
   logic         h0_hit;
 
-  logic h0_write_match;
+  logic [7:0] bypass_line;
+  logic [7:0] h0_line_next;
+  logic       refit_bypass;
+  logic       service_bypass;
 
-  assign h0_write_match = write_line == h0_line;
-  assign h0_tag_word    = (tag_write & h0_write_match) ? tag_write_data : tag_word_out;
-  assign h0_header      = (header_write & h0_write_match) ? header_write_data[249:0] : header_out[249:0];
+  assign bypass_line = refit_write ? refit_write_line : service_line;
+
+  // The refit's match is registered in the cycle before its write. The
+  // front is held then, so H0 can only fill from empty.
+  assign h0_line_next = (h0_valid || !next_valid) ? h0_line : next_tile[7:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refit_bypass <= 1'b0;
+    end
+    else begin
+      refit_bypass <= refit_write_next & (refit_write_line == h0_line_next);
+    end
+  end
+
+  assign service_bypass = service_grant & service_write_tag & (service_line == h0_line);
+  assign h0_tag_word    = (refit_bypass | service_bypass) ? tag_write_data : tag_word_out;
   assign h0_hit         = h0_tag_word[14] & (h0_tag_word[13:0] == h0_tag);
+
+  // Only the refit loop writes a header while a quad can move to H1. A
+  // fill writes its header while the missing quad holds H1, so the
+  // response is never bypassed.
+  assign h0_header = refit_bypass ? {1'b0, refit_expanded, h1_header[247:0]} : header_out[249:0];
 
   // --------------------------------------------------------------------------
   // H1
@@ -207,7 +251,7 @@ module zrop_header_cache (
   logic         capture;
 
   // A tag write to the line of a waiting quad updates its copy
-  assign h1_snoop = h1_valid & ~h0_move & tag_write & (write_line == h1_line);
+  assign h1_snoop = h1_valid & ~h0_move & tag_write & (bypass_line == h1_line);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -243,7 +287,7 @@ module zrop_header_cache (
   logic plane0_clk;
   logic plane1_clk;
 
-  assign header_load = h0_move | capture;
+  assign header_load = h0_advance | capture;
 
   zrop_clock_gate u_select_gate (
     .clk          (clk),

@@ -98,11 +98,14 @@ module zrop_input (
   // Stage data, on the input clock gate
   // --------------------------------------------------------------------------
 
+  // The gate opens on quad_ready rather than on the accept, because
+  // quad_valid arrives too late for the gate's enable. I0 then also
+  // captures words that are not valid, which i0_valid marks.
   logic stage_clk;
 
   zrop_clock_gate u_stage_gate (
     .clk          (clk),
-    .enable       (accept | i0_valid | i1_valid),
+    .enable       (quad_ready | i0_valid | i1_valid),
     .reset_active (rst),
     .scan_en      (scan_en),
     .gated_clk    (stage_clk)

@@ -54,19 +54,28 @@ module zrop_lanes #(
   // --------------------------------------------------------------------------
 
   // Both planes' constants take C + 16 and the quad's offset here, in H1,
-  // so that each lane adds only its own A x + B y
-  logic signed [37:0] base0;
-  logic signed [37:0] base1;
+  // so that each lane adds only its own A x + B y. Each is kept as a sum
+  // and a carry, so that H1 has no carry chain, and the 16 sits in the
+  // five zero bits of the x offset.
+  logic [75:0] bases [2];
 
-  assign base0 = 38'(signed'(load_planes[35:0])) + 38'sd16
-               + (load_row[0] ? 38'(signed'(load_planes[63:36])) <<< 5 : '0)
-               + (load_row[1] ? 38'(signed'(load_planes[91:64])) <<< 5 : '0);
-  assign base1 = 38'(signed'(load_planes[127:92])) + 38'sd16
-               + (load_row[0] ? 38'(signed'(load_planes[155:128])) <<< 5 : '0)
-               + (load_row[1] ? 38'(signed'(load_planes[183:156])) <<< 5 : '0);
+  for (genvar plane = 0; plane < 2; plane++) begin : g_base
+    localparam int FIELDS = 92 * plane;
+
+    logic [37:0] constant;
+    logic [37:0] x_offset;
+    logic [37:0] y_offset;
+
+    assign constant = 38'(signed'(load_planes[FIELDS +: 36]));
+    assign x_offset = (load_row[0] ? 38'(signed'(load_planes[FIELDS + 36 +: 28])) << 5 : '0) | 38'd16;
+    assign y_offset = load_row[1] ? 38'(signed'(load_planes[FIELDS + 64 +: 28])) << 5 : '0;
+
+    assign bases[plane] = {((constant & x_offset) | (constant & y_offset) | (x_offset & y_offset)) << 1,
+                           constant ^ x_offset ^ y_offset};
+  end
 
   logic         input_clk;
-  logic [75:0]  bases_q;
+  logic [151:0] bases_q;
   logic [111:0] slopes_q;
   logic [15:0]  select_q;
 
@@ -80,7 +89,7 @@ module zrop_lanes #(
   );
 
   always_ff @(posedge input_clk) begin
-    bases_q  <= {base1, base0};
+    bases_q  <= {bases[1], bases[0]};
     slopes_q <= {load_planes[183:156], load_planes[155:128], load_planes[91:64], load_planes[63:36]};
     select_q <= load_select;
   end
@@ -162,24 +171,29 @@ module zrop_lanes #(
     for (genvar member = 0; member < 4; member++) begin : g_lane
       localparam int LANE = 4 * group + member;
 
-      logic                 plane_select;
+      logic [3:0]           plane_select;
       logic [24*HALVES-1:0] lane_depth;
       logic [HALVES-1:0]    lane_in_range;
 
-      // The half select is resolved into a flop per lane, so the plane
-      // muxes ahead of the adders hang off a register
+      // The half select is resolved into flops per lane, so the plane
+      // muxes ahead of the adders hang off registers. The muxes of the base
+      // sum, x, y and the base carry have a copy each, kept apart through
+      // synthesis.
       if (HALVES == 2) begin : g_two_halves
-        always_ff @(posedge clk) begin
-          if (load) begin
-            plane_select <= load_select[LANE];
-          end
-          else if (stage1_load && !lower_half) begin
-            plane_select <= select_q[LANE + LANES];
+        for (genvar copy = 0; copy < 4; copy++) begin : g_copy
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (load) begin
+              plane_select[copy] <= load_select[LANE];
+            end
+            else if (stage1_load && !lower_half) begin
+              plane_select[copy] <= select_q[LANE + LANES];
+            end
           end
         end
       end
       else begin : g_one_half
-        assign plane_select = select_q[LANE];
+        assign plane_select = {4{select_q[LANE]}};
       end
 
       zrop_plane_lane #(

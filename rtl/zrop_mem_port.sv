@@ -23,6 +23,7 @@ module zrop_mem_port (
   output logic         rsp_header_valid,
   input  logic         rsp_header_ready,
   output logic [255:0] rsp_header,
+  output logic         rsp_expanded,
   output logic         rsp_row_valid,
   input  logic         rsp_row_ready,
   output logic [383:0] rsp_row_data,
@@ -282,6 +283,7 @@ module zrop_mem_port (
   logic [2:0]   buffer_read;
   logic [3:0]   buffer_count;
   logic [256:0] entry_beat [8];
+  logic [1:0]   entry_flags [8];
 
   // One clock gate a beat replaces the write enables of 2,056 flops
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
@@ -300,7 +302,8 @@ module zrop_mem_port (
       entry_q <= {beat_in_last, beat_in_data};
     end
 
-    assign entry_beat[entry] = entry_q;
+    assign entry_beat[entry]  = entry_q;
+    assign entry_flags[entry] = {entry_q[256], entry_q[248]};
   end
 
   // The head beat and the one behind it
@@ -309,7 +312,6 @@ module zrop_mem_port (
   logic [256:0] even_beat;
   logic [256:0] odd_beat;
   logic [255:0] first_beat;
-  logic         first_last;
   logic [255:0] second_beat;
 
   assign even_entry  = {buffer_read[2:1] + 2'(buffer_read[0]), 1'b0};
@@ -317,7 +319,6 @@ module zrop_mem_port (
   assign even_beat   = entry_beat[even_entry];
   assign odd_beat    = entry_beat[odd_entry];
   assign first_beat  = buffer_read[0] ? odd_beat[255:0] : even_beat[255:0];
-  assign first_last  = buffer_read[0] ? odd_beat[256] : even_beat[256];
   assign second_beat = buffer_read[0] ? even_beat[255:0] : odd_beat[255:0];
 
   // --------------------------------------------------------------------------
@@ -332,9 +333,19 @@ module zrop_mem_port (
   logic       row_taken;
   logic [1:0] freed;
 
-  assign rsp_header_valid = !rows_active && (buffer_count != 4'd0);
+  // The occupancy tests and the head beat's format and last bits are
+  // registered, because the core's decisions on a header wait for them
+  logic [2:0] read_next;
+  logic [3:0] count_next;
+  logic       beats_one;
+  logic       beats_two;
+  logic       head_last;
+  logic       head_expanded;
+
+  assign rsp_header_valid = !rows_active && beats_one;
   assign rsp_header       = first_beat;
-  assign rsp_row_valid    = rows_active && (buffer_count >= 4'd2);
+  assign rsp_expanded     = head_expanded;
+  assign rsp_row_valid    = rows_active && beats_two;
   assign rsp_row_data     = row_index[0] ? {second_beat, first_beat[255:128]}
                                          : {second_beat[127:0], first_beat};
 
@@ -359,7 +370,7 @@ module zrop_mem_port (
       row_index   <= 2'd0;
     end
     else if (header_taken) begin
-      rows_active <= !first_last;
+      rows_active <= !head_last;
       row_index   <= 2'd0;
     end
     else if (row_taken) begin
@@ -368,16 +379,35 @@ module zrop_mem_port (
     end
   end
 
+  assign read_next  = buffer_read + 3'(freed);
+  assign count_next = buffer_count + 4'(beat_in_valid) - 4'(freed);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_write <= 3'd0;
       buffer_read  <= 3'd0;
       buffer_count <= 4'd0;
+      beats_one    <= 1'b0;
+      beats_two    <= 1'b0;
     end
     else begin
       buffer_write <= buffer_write + 3'(beat_in_valid);
-      buffer_read  <= buffer_read + 3'(freed);
-      buffer_count <= buffer_count + 4'(beat_in_valid) - 4'(freed);
+      buffer_read  <= read_next;
+      buffer_count <= count_next;
+      beats_one    <= count_next != 4'd0;
+      beats_two    <= count_next >= 4'd2;
+    end
+  end
+
+  // A beat written at this edge to the next head entry is taken as it
+  // arrives
+  always_ff @(posedge clk) begin
+    if (beat_in_valid && buffer_write == read_next) begin
+      head_last     <= beat_in_last;
+      head_expanded <= beat_in_data[248];
+    end
+    else begin
+      {head_last, head_expanded} <= entry_flags[read_next];
     end
   end
 

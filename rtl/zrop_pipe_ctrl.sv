@@ -48,7 +48,8 @@ module zrop_pipe_ctrl #(
   // Tile buffer
   output logic          read_request,
   output logic [7:0]    read_address,
-  input  logic          read_grant,
+  input  logic          write_pending,
+  input  logic          wb_read,
   output logic          capture_row,
   output logic [7:0]    capture_address,
   output logic          capture_forward,
@@ -61,8 +62,9 @@ module zrop_pipe_ctrl #(
   output logic          w_load_write,
   input  logic [5:0]    next_free_slot,
 
-  // Quad store
-  output logic [4:0]    c_entry,
+  // Quad store, read in E1 for C
+  output logic          read_load,
+  output logic [4:0]    read_entry,
   input  logic [383:0]  c_depth,
   input  logic [15:0]   c_coverage,
   input  logic [23:0]   c_tag,
@@ -117,7 +119,7 @@ module zrop_pipe_ctrl #(
 
   logic        e1_valid;
   logic [1:0]  e1_op;
-  logic [2:0]  e1_index;
+  logic [4:0]  e1_entry;
   logic [7:0]  e1_line;
   logic [13:0] e1_tag;
   logic [1:0]  e1_row;
@@ -181,10 +183,15 @@ module zrop_pipe_ctrl #(
     assign e0_last = 1'b1;
   end
 
-  // The tile-buffer row is read in the last E0 cycle
+  // The tile-buffer row is read in the last E0 cycle. Its grant is formed
+  // here from the same flops as in the tile buffer, so that the issue
+  // decision does not wait on a round trip.
+  logic port_free;
+
   assign read_request = e0_valid & e0_last & e0_read;
   assign read_address = {e0_slot, e0_row};
-  assign e0_advance   = e0_valid & e0_last & (~e0_read | read_grant);
+  assign port_free    = ~write_pending & ~c_expand & ~wb_read;
+  assign e0_advance   = e0_valid & e0_last & (~e0_read | port_free);
   assign e0_accept    = ~e0_valid | e0_advance;
 
   assign lanes_load        = e0_load;
@@ -247,7 +254,7 @@ module zrop_pipe_ctrl #(
   always_ff @(posedge clk) begin
     if (e0_advance) begin
       e1_op       <= e0_op;
-      e1_index    <= e0_index;
+      e1_entry    <= 5'(1) << e0_index;
       e1_line     <= e0_line;
       e1_tag      <= e0_tag;
       e1_row      <= e0_row;
@@ -255,6 +262,10 @@ module zrop_pipe_ctrl #(
       e1_slot     <= e0_slot;
     end
   end
+
+  // The quad's own fields are read from the store in E1 and held for C
+  assign read_load  = e1_valid;
+  assign read_entry = e1_entry;
 
   // Row data for C, with the W row bypassed inside the tile buffer
   assign capture_row     = e1_valid & ((e1_op == OP_VERIFY) | ((e1_op == OP_QUAD) & e1_expanded));
@@ -266,6 +277,7 @@ module zrop_pipe_ctrl #(
 
   // The operation is decoded on entry so that every operand select in C
   // comes straight from a flop
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       c_quad   <= 1'b0;
@@ -285,7 +297,6 @@ module zrop_pipe_ctrl #(
 
   always_ff @(posedge clk) begin
     if (e1_valid) begin
-      c_entry    <= 5'(1) << e1_index;
       c_line     <= e1_line;
       c_tag_q    <= e1_tag;
       c_row_q    <= e1_row;
@@ -298,20 +309,45 @@ module zrop_pipe_ctrl #(
   // the same row in E1, because W is loaded at the same edge
   assign capture_forward = c_on_row & ({c_slot, c_row_q} == capture_address);
 
-  // Operands: a quad against its plane or its row
+  // Operands: a quad against its plane or its row. Each sample's select
+  // has its own copy of c_on_row, kept through synthesis, so that the 384
+  // selects hang off 16 flops instead of one buffer tree.
+  logic [15:0]  row_select;
   logic [383:0] stored_depth;
   logic [15:0]  pass;
   logic [383:0] merged_depth;
   logic         changed;
 
-  assign stored_depth = c_on_row ? c_row : lanes_depth;
+  for (genvar sample = 0; sample < 16; sample++) begin : g_row_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_select[sample] <= 1'b0;
+      end
+      else begin
+        row_select[sample] <= ~squash & e1_valid & (e1_op == OP_QUAD) & e1_expanded;
+      end
+    end
+
+    assign stored_depth[24*sample +: 24] = row_select[sample] ? c_row[24*sample +: 24] : lanes_depth[24*sample +: 24];
+  end
+
+  // CONTROL changes only with the pipeline drained, so the compare takes
+  // it from a local copy a cycle behind, placed beside the compare
+  logic [2:0] function_copy;
+  logic       write_copy;
+
+  always_ff @(posedge clk) begin
+    function_copy <= depth_function;
+    write_copy    <= depth_write;
+  end
 
   zrop_compare u_compare (
     .new_depth      (c_depth),
     .stored_depth   (stored_depth),
     .coverage       (c_coverage),
-    .depth_function (depth_function),
-    .write_enable   (depth_write),
+    .depth_function (function_copy),
+    .write_enable   (write_copy),
     .pass           (pass),
     .merged_depth   (merged_depth),
     .changed        (changed)
@@ -335,7 +371,6 @@ module zrop_pipe_ctrl #(
 
   assign push_valid = c_quad & ~squash;
   assign push_data  = {c_tag, pass};
-  assign complete   = push_valid;
 
   assign expand_write   = c_expand;
   assign expand_address = {c_slot, c_row_q};
@@ -353,6 +388,7 @@ module zrop_pipe_ctrl #(
   // W
   // --------------------------------------------------------------------------
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       w_valid <= 1'b0;
@@ -378,6 +414,25 @@ module zrop_pipe_ctrl #(
 
   // The refit squashes every younger operation in the cycle it enters W
   assign squash = w_refit;
+
+  // The store's completion, which the F register's take waits on, has its
+  // own copies of c_quad and w_refit, kept through synthesis
+  logic c_quad_store;
+  logic w_refit_store;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_quad_store  <= 1'b0;
+      w_refit_store <= 1'b0;
+    end
+    else begin
+      c_quad_store  <= ~squash & e1_valid & (e1_op == OP_QUAD);
+      w_refit_store <= push_valid & c_refit;
+    end
+  end
+
+  assign complete = c_quad_store & ~w_refit_store;
 
   // Row rewrite, which marks the tile dirty
   assign w_rewrite = w_valid & w_write;

@@ -69,7 +69,7 @@ module zrop_plane_fitter (
   logic signed [25:0] slope_x;
   logic signed [25:0] slope_y;
   logic [23:0]        depth0_q;
-  logic [15:0]        pass_q;
+  logic [63:0]        written;
   logic [1:0]         row_q;
 
   logic [23:0] depth0;
@@ -84,7 +84,7 @@ module zrop_plane_fitter (
     slope_x  <= 26'(signed'({2'b00, depth1}) - signed'({2'b00, depth0})) <<< 1;
     slope_y  <= 26'(signed'({2'b00, depth2}) - signed'({2'b00, depth0})) <<< 1;
     depth0_q <= depth0;
-    pass_q   <= pass;
+    written  <= 64'(pass) << (16 * row);
     row_q    <= row;
     fit_ok   <= pass[0] & pass[4] & pass[8];
   end
@@ -93,22 +93,47 @@ module zrop_plane_fitter (
   // Constant
   // --------------------------------------------------------------------------
 
-  // C = 32 z0 - A x0 - B y0 with x0 = 32 qx + 6 and y0 = 32 qy + 2
-  logic signed [35:0] slope_x_wide;
-  logic signed [35:0] slope_y_wide;
-  logic signed [35:0] depth_term;
-  logic signed [35:0] x_term;
-  logic signed [35:0] y_term;
+  // C = 32 z0 - A x0 - B y0 with x0 = 32 qx + 6 and y0 = 32 qy + 2, that is
+  // 32 z0 - 4 A - 2 A - 32 qx A - 2 B - 32 qy B. The five products are
+  // subtracted as their complements, and the five ones that this needs sit
+  // in the low bits of 32 z0, which are zero.
+  logic [35:0] slope_x_wide;
+  logic [35:0] slope_y_wide;
+  logic [35:0] terms [6];
 
   assign slope_x_wide = 36'(slope_x);
   assign slope_y_wide = 36'(slope_y);
-  assign depth_term   = signed'({7'b0, depth0_q, 5'b0});
-  assign x_term       = slope_x_wide * 36'sd6 + (row_q[0] ? slope_x_wide <<< 5 : '0);
-  assign y_term       = (slope_y_wide <<< 1) + (row_q[1] ? slope_y_wide <<< 5 : '0);
+
+  assign terms[0] = {7'b0, depth0_q, 5'd5};
+  assign terms[1] = ~(slope_x_wide << 2);
+  assign terms[2] = ~(slope_x_wide << 1);
+  assign terms[3] = ~(row_q[0] ? slope_x_wide << 5 : '0);
+  assign terms[4] = ~(slope_y_wide << 1);
+  assign terms[5] = ~(row_q[1] ? slope_y_wide << 5 : '0);
+
+  // Three levels of 3:2 compressors leave a sum and a carry, which are
+  // registered. The constant is their carry-propagate sum, formed in the
+  // cycle in which it is used.
+  logic [35:0] level1 [4];
+  logic [35:0] level2 [3];
+  logic [35:0] constant_sum;
+  logic [35:0] constant_carry;
+
+  function automatic logic [71:0] compress(input logic [35:0] first, input logic [35:0] second,
+                                           input logic [35:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
+
+  assign {level1[1], level1[0]} = compress(terms[0], terms[1], terms[2]);
+  assign {level1[3], level1[2]} = compress(terms[3], terms[4], terms[5]);
+  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+  assign level2[2]              = level1[3];
 
   always_ff @(posedge constant_clk) begin
-    plane_c <= depth_term - x_term - y_term;
+    {constant_carry, constant_sum} <= compress(level2[0], level2[1], level2[2]);
   end
+
+  assign plane_c = constant_sum + constant_carry;
 
   assign plane_a = 28'(slope_x);
   assign plane_b = 28'(slope_y);
@@ -118,24 +143,23 @@ module zrop_plane_fitter (
   // --------------------------------------------------------------------------
 
   // The remaining samples are all that the quad does not write
-  logic [63:0] written;
   logic [63:0] remaining;
   logic        remaining_one;
   logic        remaining_zero;
 
-  assign written        = 64'(pass_q) << (16 * row_q);
   assign remaining      = ~written;
   assign remaining_one  = |(old_select & remaining);
   assign remaining_zero = |(~old_select & remaining);
 
   // The choice is registered: the old select mask is in H1 two cycles
   // after start, and the choice is first used one cycle after that, at
-  // the issue of the last expansion row
+  // the issue of the last expansion row. The new mask takes the
+  // registered choice too, as H1 holds the old mask until that issue.
   always_ff @(posedge clk) begin
     slot    <= ~remaining_one;
     slot_ok <= ~remaining_one | ~remaining_zero;
   end
 
-  assign new_select = (old_select & remaining) | (~remaining_one ? written : 64'b0);
+  assign new_select = (old_select & remaining) | (slot ? written : 64'b0);
 
 endmodule

@@ -25,7 +25,8 @@ module zrop_replay_buffer #(
   input  logic          complete,
   input  logic          rewind,
 
-  // C-stage read, one-hot over the entries
+  // Read of the quad in E1, one-hot over the entries, held for C
+  input  logic          read_load,
   input  logic [ENTRIES-1:0] read_entry,
   output logic [383:0]  read_depth,
   output logic [15:0]   read_coverage,
@@ -157,9 +158,26 @@ module zrop_replay_buffer #(
   assign next_tile  = issue_fields[23:2];
   assign next_row   = issue_fields[1:0];
 
-  assign read_depth    = read_fields[383:0];
-  assign read_coverage = read_fields[399:384];
-  assign read_tag      = read_fields[423:400];
+  // The quad's fields are registered at the end of E1, so that C starts
+  // its compare from flops. The entry stays live until the mask is pushed.
+  logic         read_clk;
+  logic [423:0] read_q;
+
+  zrop_clock_gate u_read_gate (
+    .clk          (clk),
+    .enable       (read_load),
+    .reset_active (rst),
+    .scan_en      (scan_en),
+    .gated_clk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_q <= read_fields;
+  end
+
+  assign read_depth    = read_q[383:0];
+  assign read_coverage = read_q[399:384];
+  assign read_tag      = read_q[423:400];
 
   // --------------------------------------------------------------------------
   // Line check

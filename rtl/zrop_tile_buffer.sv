@@ -7,10 +7,10 @@ module zrop_tile_buffer (
   input  logic          rst,
   input  logic          scan_en,
 
-  // E0 row read
+  // E0 row read, granted when no write is pending or presented
   input  logic          read_request,
   input  logic [7:0]    read_address,
-  output logic          read_grant,
+  output logic          write_pending,
 
   // Row for C, captured at the end of E1
   input  logic          capture_row,
@@ -120,8 +120,11 @@ module zrop_tile_buffer (
   logic [383:0] array_write_data;
   logic [383:0] array_read_data;
 
-  assign wb_grant   = wb_read & ~w_pending & ~expand_write;
-  assign read_grant = read_request & ~w_pending & ~expand_write & ~wb_read;
+  logic read_grant;
+
+  assign write_pending = w_pending;
+  assign wb_grant      = wb_read & ~w_pending & ~expand_write;
+  assign read_grant    = read_request & ~w_pending & ~expand_write & ~wb_read;
 
   assign array_enable     = w_pending | expand_write | wb_grant | read_grant;
   assign array_write      = w_pending | expand_write;

@@ -46,6 +46,8 @@ module zrop_tile_ctrl (
   output logic          refit_read,
   output logic          refit_write,
   output logic [7:0]    refit_line,
+  output logic [7:0]    refit_write_line,
+  output logic          refit_write_next,
   output logic [31:0]   refit_tag_word,
   output logic          refit_expanded,
   output logic          service_read,
@@ -54,7 +56,6 @@ module zrop_tile_ctrl (
   output logic          service_write_header,
   output logic [7:0]    service_line,
   output logic [31:0]   service_tag_word,
-  input  logic          service_grant,
   input  logic [21:0]   read_tag_word,
   input  logic [249:0]  h1_header,
 
@@ -126,9 +127,9 @@ module zrop_tile_ctrl (
   refit_state_t rf_state;
   logic [7:0]   rf_line;
   logic [13:0]  rf_tag;
-  logic [1:0]   rf_row;
   logic [5:0]   rf_slot;
   logic [1:0]   rf_count;
+  logic [1:0]   rf_row;
   logic [2:0]   rf_results;
   logic [1:0]   rf_expands;
   logic         rf_all_ok;
@@ -204,14 +205,15 @@ module zrop_tile_ctrl (
   end
 
   // Rows are taken from the quad's own row onwards: expansion skips it,
-  // verification starts with it because the W register still holds it
+  // verification starts with it because the W register still holds it.
+  // rf_row is the row of the next operation and steps with the count.
   always_ff @(posedge clk) begin
     if (rf_start) begin
       rf_line     <= w_line;
       rf_tag      <= w_tag;
-      rf_row      <= w_row;
       rf_slot     <= w_slot;
       rf_count    <= 2'd1;
+      rf_row      <= w_row + 2'd1;
       rf_results  <= 3'd0;
       rf_expands  <= 2'd0;
       rf_all_ok   <= 1'b1;
@@ -220,6 +222,7 @@ module zrop_tile_ctrl (
     else begin
       if (op_taken) begin
         rf_count <= rf_last_op ? 2'd0 : rf_count + 2'd1;
+        rf_row   <= rf_row + 2'd1;
       end
       if (rf_is_expand && rf_last_op) begin
         rf_verified <= fit_ok & slot_ok;
@@ -236,7 +239,7 @@ module zrop_tile_ctrl (
 
   assign op_valid  = rf_is_expand | rf_is_verify;
   assign op_verify = rf_is_verify;
-  assign op_row    = rf_row + rf_count;
+  assign op_row    = rf_row;
   assign op_read   = rf_is_verify & (rf_count != 2'd0);
   assign op_slot   = rf_slot;
   assign op_line   = rf_line;
@@ -249,13 +252,22 @@ module zrop_tile_ctrl (
 
   assign front_hold = ~rf_is_idle & ~rf_is_write;
 
-  assign refit_read     = rf_start;
-  assign refit_write    = rf_is_write;
+  assign refit_read       = rf_start;
+  assign refit_write      = rf_is_write;
+
+  // The header port's grant to the sequencer is formed here, from the same
+  // terms as in the header cache, so that the slot count does not wait on
+  // the round trip
+  logic service_grant;
+
+  assign service_grant = ~rf_start & ~rf_is_write;
   // The array address takes W's line only for the old-header read at the
-  // start, which happens in the idle state
-  assign refit_line     = rf_is_idle ? w_line : rf_line;
-  assign refit_expanded = ~rf_compressed;
-  assign refit_tag_word = {10'b0, rf_slot, ~rf_compressed, 1'b1, rf_tag};
+  // start, which happens in the idle state. Writes always use rf_line.
+  assign refit_line       = rf_is_idle ? w_line : rf_line;
+  assign refit_write_line = rf_line;
+  assign refit_write_next = rf_next == RF_WRITE;
+  assign refit_expanded   = ~rf_compressed;
+  assign refit_tag_word   = {10'b0, rf_slot, ~rf_compressed, 1'b1, rf_tag};
 
   assign free_refit_valid = rf_is_write & rf_compressed;
   assign free_refit_slot  = rf_slot;
@@ -327,7 +339,9 @@ module zrop_tile_ctrl (
   logic rsp_header_move;
   logic rsp_row_move;
 
-  assign rsp_header_ready = sv_is_miss_wait & service_grant;
+  // A miss starts only with the refit loop idle and the pipeline empty, so
+  // no refit holds the header port while the response is taken
+  assign rsp_header_ready = sv_is_miss_wait;
   assign rsp_header_move  = rsp_header_valid & rsp_header_ready;
   assign rsp_row_ready    = sv_is_miss_rows;
   assign rsp_row_move     = rsp_row_valid & rsp_row_ready;
@@ -527,6 +541,7 @@ module zrop_tile_ctrl (
       sweep_done         <= 1'b0;
       flush_armed        <= 1'b1;
       wb_read            <= 1'b0;
+      free_all           <= 1'b0;
     end
     else begin
       sv_state           <= sv_next;
@@ -548,6 +563,10 @@ module zrop_tile_ctrl (
       if (!flush_request) begin
         flush_armed <= 1'b1;
       end
+
+      // The slots are freed in the first drain cycle, from a flop, because
+      // the slot table's reset fans out to every slot
+      free_all <= sv_is_flush_next & (sv_line == 8'd255);
 
       case (sv_state)
         SV_SWEEP: begin
@@ -574,13 +593,16 @@ module zrop_tile_ctrl (
           end
         end
 
-        // Eviction
+        // Eviction. The locked line has a register of its own, equal to
+        // sv_line while the lock is held, so that the issue check in H1
+        // does not wait on the fanout of sv_line.
         SV_EVICT_SCAN: begin
           evict_pointer <= evict_pointer + 6'd1;
           if (free_count < 7'd2 && candidate) begin
-            sv_line <= probe_line;
-            sv_slot <= evict_pointer;
-            lock    <= 1'b1;
+            sv_line   <= probe_line;
+            sv_slot   <= evict_pointer;
+            lock      <= 1'b1;
+            lock_line <= probe_line;
           end
         end
         SV_EVICT_DECIDE: begin
@@ -674,7 +696,6 @@ module zrop_tile_ctrl (
 
   assign miss_active    = ~sv_is_idle & (sv_job == JOB_MISS);
   assign lock_valid     = lock;
-  assign lock_line      = sv_line;
   assign service_rewind = (rsp_header_move & ~rsp_expanded)
                         | (rsp_row_move & (sv_row == 2'd3));
 
@@ -687,7 +708,6 @@ module zrop_tile_ctrl (
                             | (sv_is_release & (sv_job == JOB_MISS) & sv_victim_expanded)
                             | (rsp_header_move & ~rsp_expanded);
   assign free_service_slot  = sv_is_miss_wait ? fill_slot : sv_slot;
-  assign free_all           = sv_is_flush_next & (sv_line == 8'd255);
 
   // wb_read is a flop of the sequencer rather than a state decode, because
   // the E0 row grant and the issue decision behind it wait for it
