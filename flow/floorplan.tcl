@@ -159,6 +159,12 @@ proc macro_size {master} {
   return [list [expr {double([$cell getWidth]) / $dbu}] [expr {double([$cell getHeight]) / $dbu}]]
 }
 
+# Stacked macros stand 1.92 um apart. Abutted, the lowest pin of the upper
+# macro lay within M4 spacing of the lower macro's top obstruction, and
+# detailed routing left one spacing violation at each such pin (run 009).
+# The gap is under the two tap halos, so it holds no rows.
+set stack_gap 1.92
+
 # Quad FIFO: one column of four at x 40, mirrored so that the pins face east.
 set fifo_x [on_step 40.0 floor]
 lassign [macro_size fakeram7_64x256] fifo_width fifo_height
@@ -166,7 +172,7 @@ set fifo [macros_of fakeram7_64x256]
 set y 0.0
 foreach inst $fifo {
   put_macro $inst $fifo_x $y MY
-  set y [expr {$y + $fifo_height}]
+  set y [expr {$y + $fifo_height + $stack_gap}]
 }
 
 # Header cache: a back-to-back pair on the bottom edge east of the FIFO, pins
@@ -182,7 +188,7 @@ set header_x [on_step [expr {$fifo_x + $fifo_width + $channel}] ceil]
 put_macro [lindex $headers 0] $header_x 0.0 R0
 put_macro [lindex $headers 1] [on_step [expr {$header_x + $header_width}] ceil] 0.0 MY
 foreach inst [macros_of fakeram7_256x32] {
-  put_macro $inst $header_x $header_height MY
+  put_macro $inst $header_x [expr {$header_height + $stack_gap}] MY
 }
 set header_right [expr {[on_step [expr {$header_x + $header_width}] ceil] + $header_width}]
 
@@ -198,7 +204,7 @@ for {set index 0} {$index < [llength $tiles]} {incr index} {
   set column [expr {2 - $index / 2}]
   set level  [expr {$index % 2}]
   set x [on_step [expr {$core_right - $tile_width - $column * ($tile_width + $tile_channel)}] floor]
-  set y [expr {$tile_top - (2 - $level) * $tile_height}]
+  set y [expr {$tile_top - (2 - $level) * $tile_height - (1 - $level) * $stack_gap}]
   put_macro [lindex $tiles $index] $x $y R0
 }
 
