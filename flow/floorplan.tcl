@@ -7,13 +7,13 @@ source [file dirname [info script]]/libs.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Starting utilization 52% over the L, counted on the scan netlist: 13,598
-# um2 of macros and 12,100 um2 of cells and taps need 25,700 / 0.52 =
-# 49,420 um2. The notch takes 0.45 x 0.40 = 18% of the box, so the box is
-# 49,420 / 0.82 = 60,270 um2, and at 1.3:1 it is 280.0 x 215.4 um with a
-# notch of 126.0 x 86.2 um. The outline is fixed at RTL freeze.
-set die_width      280.0
-set die_height     215.4
+# Starting utilization 52% over the L, counted on the scan netlist of the
+# frozen RTL: 13,598 um2 of macros and 12,058 um2 of cells and taps need
+# 25,656 / 0.52 = 49,338 um2. The notch takes 0.45 x 0.40 = 18% of the box,
+# so the box is 49,338 / 0.82 = 60,169 um2, and at 1.3:1 it is 279.7 x
+# 215.1 um with a notch of 125.9 x 86.0 um. This is the frozen outline.
+set die_width      279.7
+set die_height     215.1
 set notch_width    0.45
 set notch_height   0.40
 
