@@ -233,7 +233,7 @@ early: $(BUILD)/4_place.odb
 ci: export PLACE_TIMING_DRIVEN := 0
 ci: export PLACE_REPAIR_TIMING := 0
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) reset-x
 	$(MAKE) reset-x-case
 	$(MAKE) ci-flow

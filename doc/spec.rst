@@ -804,32 +804,34 @@ The outline is an L around the color backend's blend block, which takes the
 upper-right corner at 45% of the bounding box's width and 40% of its height.
 The box is 1.3:1, wider than tall. The L's area is fixed by a starting
 utilization of 52%, counted as standard cells, taps and macros of the scan
-netlist over the L. The outline is provisional until RTL freeze, when it is
-recomputed from the scan netlist and joins the sign-off limits.
+netlist over the L.
 
-The plan's estimate of 7,000 um2 of cells gave a box of 250.6 x 192.8 um.
-The scan netlist of the full RTL at 8 lanes holds 12,100 um2 of cells and
-taps, so the outline was derived again from it, as the table below shows.
+The plan's estimate of 7,000 um2 of cells gave a box of 250.6 x 192.8 um,
+and the scan netlist of the full RTL before the last timing changes (12,100
+um2 of cells and taps) a box of 280.0 x 215.4 um. At RTL freeze (section
+12.4) the outline was derived again from the scan netlist of the frozen
+RTL, placed in run 010, as the table below shows. This is the frozen
+outline.
 
 ======================================  ====================================
 Quantity                                Value
 ======================================  ====================================
 Macros                                  13,598 um2
-Standard cells and taps, scan netlist   12,100 um2
-L at 52%                                (13,598 + 12,100) / 0.52
-                                        = 49,420 um2
+Standard cells and taps, scan netlist   12,058 um2
+L at 52%                                (13,598 + 12,058) / 0.52
+                                        = 49,338 um2
 L over the box                          1 - 0.45 x 0.40 = 0.82
-Box                                     49,420 / 0.82 = 60,270 um2
-Box height                              sqrt(60,270 / 1.3) = 215.4 um
-Box width                               1.3 x 215.4 = 280.0 um
-Notch                                   0.45 x 280.0 = 126.0 um wide,
-                                        0.40 x 215.4 = 86.2 um tall
-Notch corner (inner)                    (154.0, 129.2) um
+Box                                     49,338 / 0.82 = 60,169 um2
+Box height                              sqrt(60,169 / 1.3) = 215.1 um
+Box width                               1.3 x 215.1 = 279.7 um
+Box area as drawn                       279.7 x 215.1 = 60,163 um2
+Notch                                   0.45 x 279.7 = 125.9 um wide,
+                                        0.40 x 215.1 = 86.0 um tall
+Notch corner (inner)                    (153.8, 129.1) um
 L centroid                              (123, 94) um
 ======================================  ====================================
 
-The notch corner is snapped to the site and row grid in the database. The
-outline stays provisional until RTL freeze.
+The notch corner is snapped to the site and row grid in the database.
 
 In the database the die and the core are the box. The notch has no rows, a
 hard placement blockage and obstructions on M1 to M9. The LEF abstract gives
@@ -1108,3 +1110,18 @@ Floorplan check                    Notch keep-out, pin sides, macro
 
 Every script is shown to fail once on a bad input, and a script that cannot
 run fails.
+
+12.5 RTL freeze
+---------------
+
+The RTL is frozen at commit 1ad1e20, the last change being the timing
+changes of sections 3.1, 3.4, 6.3 and 6.7 (carry-save lane sums, the
+registered replay read, local copies of wide selects and grants). At that
+commit the bench passes with the figures of section 12.2, coverage reads
+99.6% of lines and 98.9% of branches with no exclusion, and the mutants
+are caught at 100% overall and 95% among control mutants, with the one
+control survivor described in the project's run records. The outline of
+section 10.1 was derived from this RTL's scan netlist.
+
+A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit, and coverage runs in CI from freeze on.

@@ -12,22 +12,7 @@ if {$corner ni {SS TT FF}} {
 read_views $corner {LVT RVT SLVT}
 read_db $::env(CHECK_DB)
 
-set block [ord::get_db_block]
-set failures 0
-
-proc result {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "PASS  %-22s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-22s %s" $name $detail]
-    incr failures
-  }
-}
-
-proc note {name detail} {
-  puts [format "NOTE  %-22s %s" $name $detail]
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set insertion_limit   350.0
 set skew_limit        80.0
@@ -227,7 +212,6 @@ if {!$routed} {
 } elseif {[llength $unrouted] > 0} {
   result clock_trunk_layers 0 "[llength $unrouted] of $trunk_nets nets above the leaf level not routed [join [lrange $unrouted 0 4] {, }]"
 } else {
-  set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set share [expr {$total > 0 ? 100.0 * $on_trunk / $total : 0.0}]
   result clock_trunk_layers [expr {$total > 0 && $share >= $trunk_share_limit}] \
     [format "%.1f%% of %.1f um on [join $trunk_layers { and }] over %d nets above the leaf level, limit %.0f%%" \

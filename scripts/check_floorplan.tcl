@@ -15,25 +15,7 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
-set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
-set dbu   [$tech getDbUnitsPerMicron]
-set failures 0
-
-proc result {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "PASS  %-22s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-22s %s" $name $detail]
-    incr failures
-  }
-}
-
-proc um {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ----------------------------------------------------------------------------
 # Flow settings

@@ -4,18 +4,7 @@
 
 read_db $::env(CHECK_DB)
 
-set block [ord::get_db_block]
-set failures 0
-
-proc result {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "PASS  %-22s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-22s %s" $name $detail]
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set slvt_limit 25.0
 

@@ -7,25 +7,7 @@ source $::env(TECH_DIR)/reserved_tracks.tcl
 read_db $::env(CHECK_DB)
 source $::env(TECH_DIR)/padding.tcl
 
-set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
-set dbu   [$tech getDbUnitsPerMicron]
-set failures 0
-
-proc result {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "PASS  %-22s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-22s %s" $name $detail]
-    incr failures
-  }
-}
-
-proc um {value} {
-  global dbu
-  return [format %.3f [expr {double($value) / $dbu}]]
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # ----------------------------------------------------------------------------
 # Padded cells
@@ -92,11 +74,11 @@ foreach bottom $row_bottoms {
         set right_ok [expr {$next_min >= $x_max + $site_width}]
       }
       if {$reach > $x_min - $site_width} {
-        lappend crowded "$name left at y [um $bottom]"
+        lappend crowded "$name left at y [format %.3f [um $bottom]]"
         set crowded_cells($name) 1
       }
       if {!$right_ok} {
-        lappend crowded "$name right ($next_name) at y [um $bottom]"
+        lappend crowded "$name right ($next_name) at y [format %.3f [um $bottom]]"
         set crowded_cells($name) 1
       }
     }
@@ -134,7 +116,7 @@ proc check_box {what x_min y_min x_max y_max} {
   global hits shape_count
   incr shape_count
   if {[on_track $x_min $x_max]} {
-    lappend hits "$what at ([um $x_min], [um $y_min])"
+    lappend hits "$what at ([format %.3f [um $x_min]], [format %.3f [um $y_min]])"
   }
 }
 

@@ -94,7 +94,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/zrop.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/zrop.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation in Icarus, the flow through placement with
 its gates (constraints that match nothing, unconstrained endpoints, illegal
 placement, unconnected supplies), `signoff run --early` on the placed
