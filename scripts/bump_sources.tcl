@@ -125,6 +125,8 @@ foreach net_name {VDD VSS} {
 set handle [open $::env(OUT) w]
 puts $handle [format "# Written by scripts/bump_sources.tcl from %s: %s bumps, %g um pitch, %g um pads" \
   [file tail $::env(INPUT_DB)] [join $summary " and "] $bump_pitch $pad_size]
+puts $handle "# make bump-sources writes it again from the grid; the copy here is what sign-off reads.\n"
+puts $handle "\[power\]"
 puts $handle [join $lines \n]
 close $handle
 puts "written $::env(OUT)"

@@ -91,12 +91,12 @@ sources.VDD = [
   ["M9", 172.368, 76.000], ["M9", 172.368, 78.000], ["M9", 172.368, 80.000], ["M9", 172.368, 82.000],
   ["M9", 167.248, 68.000], ["M9", 167.248, 70.000], ["M9", 167.248, 72.000], ["M9", 167.248, 74.000],
   ["M9", 167.248, 76.000], ["M9", 167.248, 78.000], ["M9", 167.248, 80.000], ["M9", 167.248, 82.000],
-  ["M9", 182.608, 117.944], ["M9", 182.608, 119.833], ["M9", 182.608, 121.721], ["M9", 182.608, 123.609],
-  ["M9", 182.608, 125.498], ["M9", 182.608, 127.386], ["M9", 177.488, 117.944], ["M9", 177.488, 119.833],
-  ["M9", 177.488, 121.721], ["M9", 177.488, 123.609], ["M9", 177.488, 125.498], ["M9", 177.488, 127.386],
-  ["M9", 172.368, 117.944], ["M9", 172.368, 119.833], ["M9", 172.368, 121.721], ["M9", 172.368, 123.609],
-  ["M9", 172.368, 125.498], ["M9", 172.368, 127.386], ["M9", 167.248, 117.944], ["M9", 167.248, 119.833],
-  ["M9", 167.248, 121.721], ["M9", 167.248, 123.609], ["M9", 167.248, 125.498], ["M9", 167.248, 127.386],
+  ["M9", 182.608, 117.922], ["M9", 182.608, 119.765], ["M9", 182.608, 121.608], ["M9", 182.608, 123.452],
+  ["M9", 182.608, 125.295], ["M9", 182.608, 127.138], ["M9", 177.488, 117.922], ["M9", 177.488, 119.765],
+  ["M9", 177.488, 121.608], ["M9", 177.488, 123.452], ["M9", 177.488, 125.295], ["M9", 177.488, 127.138],
+  ["M9", 172.368, 117.922], ["M9", 172.368, 119.765], ["M9", 172.368, 121.608], ["M9", 172.368, 123.452],
+  ["M9", 172.368, 125.295], ["M9", 172.368, 127.138], ["M9", 167.248, 117.922], ["M9", 167.248, 119.765],
+  ["M9", 167.248, 121.608], ["M9", 167.248, 123.452], ["M9", 167.248, 125.295], ["M9", 167.248, 127.138],
   ["M9", 228.688, 18.000], ["M9", 228.688, 20.000], ["M9", 228.688, 22.000], ["M9", 228.688, 24.000],
   ["M9", 228.688, 26.000], ["M9", 228.688, 28.000], ["M9", 228.688, 30.000], ["M9", 228.688, 32.000],
   ["M9", 223.568, 18.000], ["M9", 223.568, 20.000], ["M9", 223.568, 22.000], ["M9", 223.568, 24.000],
@@ -109,11 +109,11 @@ sources.VDD = [
   ["M9", 223.568, 76.000], ["M9", 223.568, 78.000], ["M9", 223.568, 80.000], ["M9", 223.568, 82.000],
   ["M9", 218.448, 68.000], ["M9", 218.448, 70.000], ["M9", 218.448, 72.000], ["M9", 218.448, 74.000],
   ["M9", 218.448, 76.000], ["M9", 218.448, 78.000], ["M9", 218.448, 80.000], ["M9", 218.448, 82.000],
-  ["M9", 228.688, 117.944], ["M9", 228.688, 119.833], ["M9", 228.688, 121.721], ["M9", 228.688, 123.609],
-  ["M9", 228.688, 125.498], ["M9", 228.688, 127.386], ["M9", 223.568, 117.944], ["M9", 223.568, 119.833],
-  ["M9", 223.568, 121.721], ["M9", 223.568, 123.609], ["M9", 223.568, 125.498], ["M9", 223.568, 127.386],
-  ["M9", 218.448, 117.944], ["M9", 218.448, 119.833], ["M9", 218.448, 121.721], ["M9", 218.448, 123.609],
-  ["M9", 218.448, 125.498], ["M9", 218.448, 127.386], ["M9", 274.768, 18.000], ["M9", 274.768, 20.000],
+  ["M9", 228.688, 117.922], ["M9", 228.688, 119.765], ["M9", 228.688, 121.608], ["M9", 228.688, 123.452],
+  ["M9", 228.688, 125.295], ["M9", 228.688, 127.138], ["M9", 223.568, 117.922], ["M9", 223.568, 119.765],
+  ["M9", 223.568, 121.608], ["M9", 223.568, 123.452], ["M9", 223.568, 125.295], ["M9", 223.568, 127.138],
+  ["M9", 218.448, 117.922], ["M9", 218.448, 119.765], ["M9", 218.448, 121.608], ["M9", 218.448, 123.452],
+  ["M9", 218.448, 125.295], ["M9", 218.448, 127.138], ["M9", 274.768, 18.000], ["M9", 274.768, 20.000],
   ["M9", 274.768, 22.000], ["M9", 274.768, 24.000], ["M9", 274.768, 26.000], ["M9", 274.768, 28.000],
   ["M9", 274.768, 30.000], ["M9", 274.768, 32.000], ["M9", 269.648, 18.000], ["M9", 269.648, 20.000],
   ["M9", 269.648, 22.000], ["M9", 269.648, 24.000], ["M9", 269.648, 26.000], ["M9", 269.648, 28.000],
@@ -121,10 +121,10 @@ sources.VDD = [
   ["M9", 274.768, 72.000], ["M9", 274.768, 74.000], ["M9", 274.768, 76.000], ["M9", 274.768, 78.000],
   ["M9", 274.768, 80.000], ["M9", 274.768, 82.000], ["M9", 269.648, 68.000], ["M9", 269.648, 70.000],
   ["M9", 269.648, 72.000], ["M9", 269.648, 74.000], ["M9", 269.648, 76.000], ["M9", 269.648, 78.000],
-  ["M9", 269.648, 80.000], ["M9", 269.648, 82.000], ["M9", 274.768, 117.944], ["M9", 274.768, 119.833],
-  ["M9", 274.768, 121.721], ["M9", 274.768, 123.609], ["M9", 274.768, 125.498], ["M9", 274.768, 127.386],
-  ["M9", 269.648, 117.944], ["M9", 269.648, 119.833], ["M9", 269.648, 121.721], ["M9", 269.648, 123.609],
-  ["M9", 269.648, 125.498], ["M9", 269.648, 127.386],
+  ["M9", 269.648, 80.000], ["M9", 269.648, 82.000], ["M9", 274.768, 117.922], ["M9", 274.768, 119.765],
+  ["M9", 274.768, 121.608], ["M9", 274.768, 123.452], ["M9", 274.768, 125.295], ["M9", 274.768, 127.138],
+  ["M9", 269.648, 117.922], ["M9", 269.648, 119.765], ["M9", 269.648, 121.608], ["M9", 269.648, 123.452],
+  ["M9", 269.648, 125.295], ["M9", 269.648, 127.138],
 ]
 sources.VSS = [
   ["M9", 57.168, 43.000], ["M9", 57.168, 45.000], ["M9", 57.168, 47.000], ["M9", 57.168, 49.000],
