@@ -13,7 +13,10 @@ the built tree from run 007 and on routed parasitics where the stage is a
 route. Hold is at SS and FF. Overflow counts gcell edges of global routing.
 Cells exclude taps and macros; area is the standard-cell and macro area that
 OpenROAD reports. Bench and mutant figures are in the record Bench, mutants
-and survivors (run 005). All runs are on RTL e89425d.
+and survivors (run 005). Runs up to 009 are on RTL e89425d, and runs 010
+to 012 on the frozen RTL of commit 1ad1e20, run 010 on the outline of
+280.0 x 215.4 um and runs 011 and 012 on the frozen outline of 279.7 x
+215.1 um.
 
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area    Record
@@ -27,4 +30,13 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 008    tree and repair   -55.3     -10.09    33.2, 4.9    .         .       27,563  Global route, NDR
 008    global route      -187.6    -56.34    -33.9,-41.7  1,878     .       27,563  Global route, NDR
 009    detailed route    .         .         .            .         7       27,563  First detailed route
+010    placement         -6.1      -0.031    20.0         .         .       25,962  Timing RTL and stacked-macro gaps
+010    tree and repair   -4.2      -0.004    32.5, 5.5    .         .       27,537  Timing RTL and stacked-macro gaps
+010    global route      -125.2    -6.65     -46.1,-71.3  1,787     .       27,537  Timing RTL and stacked-macro gaps
+010    detailed route    .         .         .            .         0       27,537  Timing RTL and stacked-macro gaps
+011    placement         -6.9      -0.007    20.1         .         .       25,960  Frozen outline, whole sign-off
+011    tree and repair   -3.6      -0.004    19.1, 7.1    .         .       27,558  Frozen outline, whole sign-off
+011    global route      -222.5    -14.19    5.2, -36.6   2,288     .       27,558  Frozen outline, whole sign-off
+011    detailed route    -263.0    .         -2.3, -31.1  .         0       27,558  Frozen outline, whole sign-off
+012    clock tree        .         .         .            .         .       .       Clock-tree trial
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================

@@ -8,52 +8,58 @@ tiles move to the backend's depth cache over a credit-based memory port. The
 block is one flat level, `zrop`, on ASAP7 at 1.0 GHz, with 13 fakeram macros
 and an L-shaped outline around the color backend's blend block.
 
-![Placement of run 004](runs/004_place_layout.png)
+![Routed layout of run 011](runs/011_final_layout.png)
 
-The picture is the placement of run 004 (RTL commit e89425d): cell density in
-blue, macros in gray, the notch hatched, pins in red.
+The picture is the routed and filled layout of run 011 (commit eeb2a73):
+cell density in blue, macros in gray, the notch hatched, pins in red.
 
 ## Status
 
-The RTL of every unit is in at full size with `LANES` = 8, and the bench,
-the mutants, the two protocol models and the four-state reset simulation
-pass. The flow now runs from synthesis through the clock tree, scan
-stitching, repair, global routing and detailed routing, with an ECO stage
-and the GDS stream after it. The first detailed route ended with 7
-violations, but its database was lost at filler placement (run 009), so no
-routed database or GDS exists yet and no whole sign-off run has been made. The design is not signed off: setup at SS
-misses by tens of picoseconds after repair, and the clock tree misses the
-plan's insertion and skew. The figures below say which run and commit gave
-them.
+The RTL is frozen at commit 1ad1e20 (LANES = 8), and the outline of
+279.7 x 215.1 um was derived from its scan netlist. The flow runs from
+synthesis to a routed, filled database and its GDS (`make`), and the first
+whole sign-off run was made on that layout (run 011, commit eeb2a73 for the
+layout, 186907c for the configuration). Detailed routing ends with no
+violation. The design is not signed off: the whole run fails on setup at
+SS, hold, slew, the GDS's wiring and the DRC deck, as listed below and in
+runs/011. The ECO stage that is to repair the routed database stopped
+without a result (its detailed route took up every net again), so the GDS
+is the unrepaired route. The clock tree misses the insertion and skew
+limits (runs 010 and 012).
 
 The targets against what has been measured are given below. A dash means
 not measured yet.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Bench, 12 runs | all pass | all pass | signoff bench | 888e2f1 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants | 888e2f1 |
-| Coverage, lines and branches | 90% | 99.6%, 98.8% | signoff coverage | 888e2f1 |
-| Test throughput, cycles per 1,000 quads | 1000 (16 lanes), 2000 (8 lanes) | 1999 | bench workload | e89425d |
-| Rewrite throughput, cycles per 1,000 quads | 2000 | 1999 | bench workload | e89425d |
-| Refit loop, cycles | 32 (16 lanes), 40 (8 lanes) | 35 | bench workload | e89425d |
+| Bench, 12 runs | all pass | all pass | whole sign-off, 011 | 186907c |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole sign-off, 011 | 186907c |
+| Coverage, lines and branches | 90% | 99.6%, 98.9% | whole sign-off, 011 | 186907c |
+| Test throughput, cycles per 1,000 quads | 1000 (16 lanes), 2000 (8 lanes) | 1999 | whole sign-off, 011 | 186907c |
+| Rewrite throughput, cycles per 1,000 quads | 2000 | 1999 | whole sign-off, 011 | 186907c |
+| Refit loop, cycles | 32 (16 lanes), 40 (8 lanes) | 35 | whole sign-off, 011 | 186907c |
 | Protocol models | no error or deadlock | pass | make model | 24b3f94 |
 | Four-state reset simulation | no control output unknown after reset | pass | make reset-x | 2262ab4 |
 | Scan chains | 16, within one flop | 16 of 866 flops, shift passes | make scan-shift | 423fd96 |
-| Structure, crossings, equivalence, gate simulation | pass | pass on the stitched netlist | signoff, 4 groups | 29178ee |
-| Setup WNS at SS, after the tree and repair | 0 | -55.3 ps (TNS -10.1 ns) | 008 | 423fd96 |
-| Hold WNS at SS and FF, after repair | 0 | +33.2 ps, +4.9 ps | 008 | 423fd96 |
-| Global route overflow | 0 | 1,878 gcell edges | 008 | 423fd96 |
-| Detailed route violations | 0 | 7 (M4 spacing at abutted macros); database lost at filler | 009 | 7e04ca0 |
-| Clock insertion at SS | 350 ps | 441 ps (flops), 451 ps (SRAM) | 007 | d6996a0 |
-| Clock skew at SS, all sinks | 80 ps | 90 ps | 007 | d6996a0 |
+| Structure, crossings, equivalence, gate simulation | pass | pass on the routed netlist | whole sign-off, 011 | 186907c |
+| Setup WNS at SS, after the tree and repair | 0 | -3.6 ps | 011 | eeb2a73 |
+| Hold WNS at SS and FF, after repair | 0 | +19.1 ps, +7.1 ps | 011 | eeb2a73 |
+| Global route overflow | 0 | 2,288 gcell edges | 011 | eeb2a73 |
+| Detailed route violations | 0 | 0 | 011 | eeb2a73 |
+| Setup WNS at SS, routed | 0 | -263 ps, 609 endpoints | whole sign-off, 011 | eeb2a73 |
+| Hold WNS, routed, func at FF and shift at SS | 0 | -31.1 ps, -295 ps | whole sign-off, 011 | eeb2a73 |
+| Slew and capacitance, routed | Liberty and SDC limits | 956 and 3 pins over at SS | whole sign-off, 011 | eeb2a73 |
+| DRC deck | clean | 8 rules fail (M2, M3, M4, M6 width, V1, V6) | whole sign-off, 011 | eeb2a73 |
+| GDS against the database | every wire and via | 19 missing on M2 | whole sign-off, 011 | eeb2a73 |
+| Clock insertion at SS | 350 ps | 518 ps (SRAM pin), 414 ps in a trial | 012 | eeb2a73 |
+| Clock skew at SS, all sinks | 80 ps | 164 ps, 125 ps in a trial | 012 | eeb2a73 |
 | Non-leaf clock wire on M6 and M7 | 90% | - | | |
-| Starting utilization over the L | 52% | 52.1% (outline 280.0 x 215.4 um) | check-floorplan | 704f5ca |
-| Placed cells | about 50,000 | 91,181 before the tree | 004 | e89425d |
-| SLVT share | 25% | 0% | check-vt | 423fd96 |
-| Yield rules | padding kept, reserved M7 tracks empty | pass when placed | check-yield | 423fd96 |
-| Static IR drop, VDD and VSS | 3% | - | | |
-| Sign-off | SIGNOFF PASS | not run whole | | |
+| Starting utilization over the L | 52% | 52.0% (outline 279.7 x 215.1 um) | check-floorplan | eeb2a73 |
+| Placed cells | about 50,000 | 88,684 before the tree | 010 | 1ad1e20 |
+| SLVT share | 25% | 0% | check-vt | 1ad1e20 |
+| Yield rules | padding kept, reserved M7 tracks empty | pass when placed | check-yield | 1ad1e20 |
+| Static IR drop, VDD and VSS | 3% | 0.63% VDD, 0.78% VSS | whole sign-off, 011 | eeb2a73 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | whole sign-off, 011 | 186907c |
 
 Two locked goals are written for 16 lanes (1,000 test cycles and a 32-cycle
 refit loop). At 8 lanes the requirement is two cycles a test and 40 cycles,
