@@ -43,9 +43,12 @@ yet, and the GDS is the unrepaired route.
 Whole sign-off
 ==============
 
-The verdict is SIGNOFF FAIL. Bench, coverage, mutants, structure,
-crossings, equivalence, gate simulation, placement, grid, power and the
-RTL checks pass. The failures are these::
+The verdict is SIGNOFF FAIL, with 20 checks passed and routing, drc, lvs,
+slack, clocks and electrical failed, in 53 minutes on 8 cores. Bench,
+coverage, mutants, structure, crossings, equivalence, gate simulation,
+placement, grid, power, IR drop, constraints and exceptions pass, and the
+two goal rows stay open. The figures were written to runs/signoff.csv by
+``signoff run --record``. The failures are these::
 
     fail setup/func/SS: -0.263 ns, u_quad_fifo/inflight_bank$_DFF_P_/QN to u_quad_fifo/f_data[49]$_DFFE_PP_/D; 609 of 30923 endpoints miss
     fail hold/func/FF: -0.031061 ns, u_tile_buffer/g_slot_line[45].line_q[5]$_DFF_P_/QN to u_tile_buffer/g_slot_line[54].line_q[3]$_DFF_P_/SI; 242 of 30916 endpoints miss
@@ -69,10 +72,26 @@ M2, M3 and M4 spacing rules and the 19 missing M2 shapes in the GDS were
 not traced to a cause in this run. The DRC deck ran on 124 of the die's
 616 windows.
 
-The clock checks fail on port skew (65 ps against 50 ps at SS on two I0
+The routing check reads the routed database's own rule check, which
+finds corner spacing on M2 to M7 (1,143 on M2, 8,613 on M3, 4,040 on M4,
+many against the VDD and VSS rails) and end-of-line rules on M2 to M4 that
+the detailed router did not report. The clock checks fail on port skew (65 ps against 50 ps at SS on two I0
 registers, ``u_input/i0_data[453]``) and on clock-pin slew at TT (99 ps
 against 60 ps on 49 pins). Static IR drop passes at 0.63% on VDD and 0.78%
 on VSS with the bump feed points of the frozen outline.
+
+The project's own checks on the same database: padding and reserved
+tracks pass, SLVT is 0% (LVT 74.8%, RVT 25.2% of 101,768 cells), the
+floorplan check passes at 52.0%, and the clock script fails at every
+corner.
+
+======  =========  =====  ==================
+Corner  Insertion  Skew   Trunk wire on M6-7
+======  =========  =====  ==================
+SS      492.8      157.8  85.8%
+TT      388.5      142.9  85.8%
+FF      330.9      134.3  85.8%
+======  =========  =====  ==================
 
 Open
 ====

@@ -40,3 +40,6 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 011    detailed route    -263.0    .         -2.3, -31.1  .         0       27,558  Frozen outline, whole sign-off
 012    clock tree        .         .         .            .         .       .       Clock-tree trial
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
+
+The figures of the whole sign-off runs are in runs/signoff.csv, written by
+``signoff run signoff/zrop.toml --record`` (first in run 011).

@@ -21,8 +21,9 @@ synthesis to a routed, filled database and its GDS (`make`), and the first
 whole sign-off run was made on that layout (run 011, commit eeb2a73 for the
 layout, 186907c for the configuration). Detailed routing ends with no
 violation. The design is not signed off: the whole run fails on setup at
-SS, hold, slew, the GDS's wiring and the DRC deck, as listed below and in
-runs/011. The ECO stage that is to repair the routed database stopped
+SS, hold, slew, clocks, the routed rule check, the GDS's wiring and the
+DRC deck, as listed below and in runs/011. Each of these misses stands in
+`signoff/pending` with its figure. The ECO stage that is to repair the routed database stopped
 without a result (its detailed route took up every net again), so the GDS
 is the unrepaired route. The clock tree misses the insertion and skew
 limits (runs 010 and 012).
@@ -50,14 +51,15 @@ not measured yet.
 | Hold WNS, routed, func at FF and shift at SS | 0 | -31.1 ps, -295 ps | whole sign-off, 011 | eeb2a73 |
 | Slew and capacitance, routed | Liberty and SDC limits | 956 and 3 pins over at SS | whole sign-off, 011 | eeb2a73 |
 | DRC deck | clean | 8 rules fail (M2, M3, M4, M6 width, V1, V6) | whole sign-off, 011 | eeb2a73 |
+| Routed rule check | clean | corner spacing M2 to M7, end-of-line M2 to M4 | whole sign-off, 011 | eeb2a73 |
 | GDS against the database | every wire and via | 19 missing on M2 | whole sign-off, 011 | eeb2a73 |
-| Clock insertion at SS | 350 ps | 518 ps (SRAM pin), 414 ps in a trial | 012 | eeb2a73 |
-| Clock skew at SS, all sinks | 80 ps | 164 ps, 125 ps in a trial | 012 | eeb2a73 |
-| Non-leaf clock wire on M6 and M7 | 90% | - | | |
+| Clock insertion at SS | 350 ps | 493 ps routed (SRAM pin), 414 ps in a placed trial | check-clock 011, 012 | eeb2a73 |
+| Clock skew at SS, all sinks | 80 ps | 158 ps routed, 125 ps in a placed trial | check-clock 011, 012 | eeb2a73 |
+| Non-leaf clock wire on M6 and M7 | 90% | 85.8% | check-clock, 011 | eeb2a73 |
 | Starting utilization over the L | 52% | 52.0% (outline 279.7 x 215.1 um) | check-floorplan | eeb2a73 |
-| Placed cells | about 50,000 | 88,684 before the tree | 010 | 1ad1e20 |
-| SLVT share | 25% | 0% | check-vt | 1ad1e20 |
-| Yield rules | padding kept, reserved M7 tracks empty | pass when placed | check-yield | 1ad1e20 |
+| Placed cells | about 50,000 | 88,684 before the tree, 101,768 routed | check-vt 010, 011 | eeb2a73 |
+| SLVT share | 25% | 0% | check-vt, 011 | eeb2a73 |
+| Yield rules | padding kept, reserved M7 tracks empty | pass when routed | check-yield, 011 | eeb2a73 |
 | Static IR drop, VDD and VSS | 3% | 0.63% VDD, 0.78% VSS | whole sign-off, 011 | eeb2a73 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL | whole sign-off, 011 | 186907c |
 
