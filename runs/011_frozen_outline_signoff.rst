@@ -82,8 +82,9 @@ on VSS with the bump feed points of the frozen outline.
 
 The project's own checks on the same database: padding and reserved
 tracks pass, SLVT is 0% (LVT 74.8%, RVT 25.2% of 101,768 cells), the
-floorplan check passes at 52.0%, and the clock script fails at every
-corner.
+floorplan check passes at 52.0%, the scan shift simulation passes on 16
+chains of 901 to 902 flops (14,429 flops), the four-state reset
+simulation passes, and the clock script fails at every corner.
 
 ======  =========  =====  ==================
 Corner  Insertion  Skew   Trunk wire on M6-7

@@ -40,8 +40,8 @@ not measured yet.
 | Rewrite throughput, cycles per 1,000 quads | 2000 | 1999 | whole sign-off, 011 | 186907c |
 | Refit loop, cycles | 32 (16 lanes), 40 (8 lanes) | 35 | whole sign-off, 011 | 186907c |
 | Protocol models | no error or deadlock | pass | make model | 24b3f94 |
-| Four-state reset simulation | no control output unknown after reset | pass | make reset-x | 2262ab4 |
-| Scan chains | 16, within one flop | 16 of 866 flops, shift passes | make scan-shift | 423fd96 |
+| Four-state reset simulation | no control output unknown after reset | pass | make reset-x | 186907c |
+| Scan chains | 16, within one flop | 16 of 901 to 902 flops, shift passes | make scan-shift, 011 | eeb2a73 |
 | Structure, crossings, equivalence, gate simulation | pass | pass on the routed netlist | whole sign-off, 011 | 186907c |
 | Setup WNS at SS, after the tree and repair | 0 | -3.6 ps | 011 | eeb2a73 |
 | Hold WNS at SS and FF, after repair | 0 | +19.1 ps, +7.1 ps | 011 | eeb2a73 |
