@@ -14,15 +14,15 @@ render backend. Its outline is an L whose notch in the upper right holds the
 color backend's blend block. The port-level behaviour is given in ZROP
 interface, and the design in ZROP specification.
 
-The figures below are those of the current implementation, which is placed
-but not yet routed. They change until RTL freeze and sign-off.
+The figures below are those of the frozen outline, which is routed but not
+yet signed off.
 
 ======================  ====================================================
 Item                    Value
 ======================  ====================================================
-Bounding box            280.0 x 215.4 um, 1.3:1, origin at the lower left
-Notch                   126.0 x 86.2 um in the upper right, inner corner at
-                        (154.0, 129.2) um, snapped to the row grid
+Bounding box            279.7 x 215.1 um, 1.3:1, origin at the lower left
+Notch                   125.9 x 86.0 um in the upper right, inner corner at
+                        (153.8, 129.1) um, snapped to the row grid
 Signal layers           M1 to M7, with one M7 track in four left free for
                         chip routing over the block
 Supply layers           M8 and M9 straps, VDD and VSS

@@ -841,7 +841,7 @@ the L by an OVERLAP obstruction over the notch.
 ------------
 
 The regions follow the data flow around the notch's inner corner, in the
-box of 280.0 x 215.4 um with its origin at the lower left.
+box of 279.7 x 215.1 um with its origin at the lower left.
 
 =============  ===================================  ==============================
 Region         Place                                Holds
