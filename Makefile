@@ -37,6 +37,13 @@ GRT_ITERATIONS      ?= 10
 ECO_REPAIR          ?= 1
 SPEF_DIR            ?=
 
+# The clock step of the ECO splits each leaf driver whose routed clock pins
+# see an edge over this bar at TT. The bar is judged on the run's own
+# extracted wire and stands 10 ps under the sign-off limit of 60 ps, for
+# the timing step's reroutes and for the gap between this extraction and
+# sign-off's.
+ECO_LEAF_SLEW_PS ?= 50
+
 # Hold is repaired at SS and FF with this margin over the sign-off bar.
 HOLD_MARGIN_PS ?= 10
 
@@ -55,7 +62,7 @@ export TMPDIR := /tmp
 
 include scripts/checks.mk
 
-.PHONY: all tech synth floorplan pdn scan place cts stitch repair grt route eco final signoff check-floorplan check-floorplan-case \
+.PHONY: all tech synth floorplan pdn scan place cts stitch repair grt route clock-eco eco final signoff check-floorplan check-floorplan-case \
         ci-flow check-flow-case early ci images model reset-x reset-x-case views clean FORCE
 
 all: final
@@ -90,7 +97,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/libs.tcl flow/pins.tcl flow/pin_orde
 PDN_INPUTS       := flow/pdn.tcl flow/libs.tcl $(BUILD)/2_floorplan.odb $(TECH_DIR)/reserved_tracks.tcl
 SCAN_INPUTS      := flow/scan.tcl flow/libs.tcl $(BUILD)/3_pdn.odb
 PLACE_INPUTS     := flow/place.tcl flow/libs.tcl $(BUILD)/3_scan.odb $(FUNC_SDC) $(TECH_DIR)/padding.tcl
-CTS_INPUTS       := flow/cts.tcl flow/clock_structure.tcl flow/clock_wire.tcl flow/libs.tcl flow/slack.tcl $(BUILD)/4_place.odb $(FUNC_SDC) \
+CTS_INPUTS       := flow/cts.tcl flow/clock_structure.tcl flow/clock_geometry.tcl flow/clock_wire.tcl flow/libs.tcl flow/slack.tcl $(BUILD)/4_place.odb $(FUNC_SDC) \
                     $(TECH_DIR)/padding.tcl $(TECH_DIR)/clock_ndr.tcl
 STITCH_INPUTS    := flow/stitch.tcl flow/libs.tcl $(BUILD)/5_1_cts.odb $(TECH_DIR)/padding.tcl
 REPAIR_INPUTS    := flow/repair.tcl flow/clock_wire.tcl flow/libs.tcl flow/slack.tcl $(BUILD)/5_2_stitch.odb $(FUNC_SDC) \
@@ -98,9 +105,11 @@ REPAIR_INPUTS    := flow/repair.tcl flow/clock_wire.tcl flow/libs.tcl flow/slack
 GRT_INPUTS       := flow/grt.tcl flow/clock_route.tcl flow/libs.tcl flow/slack.tcl $(BUILD)/5_3_repair.odb $(FUNC_SDC) \
                     $(TECH_DIR)/padding.tcl
 ROUTE_INPUTS     := flow/route.tcl flow/libs.tcl $(BUILD)/5_4_grt.odb $(TECH_DIR)/padding.tcl
-ECO_INPUTS       := flow/eco.tcl flow/extract.tcl flow/libs.tcl flow/slack.tcl $(BUILD)/6_1_route.odb $(FUNC_SDC) \
-                    $(TECH_DIR)/padding.tcl
-FINAL_INPUTS     := flow/final.tcl flow/libs.tcl scripts/stream_gds.py $(BUILD)/6_2_eco.odb
+ECO_SCRIPTS      := flow/eco.tcl flow/extract.tcl flow/leaf_slew.tcl flow/clock_geometry.tcl flow/libs.tcl flow/slack.tcl \
+                    $(FUNC_SDC) $(TECH_DIR)/padding.tcl
+CLOCK_ECO_INPUTS := $(ECO_SCRIPTS) $(BUILD)/6_1_route.odb
+ECO_INPUTS       := $(ECO_SCRIPTS) $(BUILD)/6_2_clock.odb
+FINAL_INPUTS     := flow/final.tcl flow/libs.tcl scripts/stream_gds.py $(BUILD)/6_3_eco.odb
 
 $(STAMPS)/tech.hash: $(TECH_INPUTS) FORCE
 	$(call stamp,$(TECH_INPUTS))
@@ -124,8 +133,10 @@ $(STAMPS)/grt.hash: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS),hold margin $(HOLD_MARGIN_PS) repair $(GRT_REPAIR) tns $(GRT_SETUP_TNS) setup margin $(GRT_SETUP_MARGIN_PS) hold $(GRT_HOLD) iterations $(GRT_ITERATIONS))
 $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
+$(STAMPS)/clock_eco.hash: $(CLOCK_ECO_INPUTS) FORCE
+	$(call stamp,$(CLOCK_ECO_INPUTS),leaf slew $(ECO_LEAF_SLEW_PS) spef $(SPEF_DIR))
 $(STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_INPUTS),hold margin $(HOLD_MARGIN_PS) repair $(ECO_REPAIR) spef $(SPEF_DIR))
+	$(call stamp,$(ECO_INPUTS),hold margin $(HOLD_MARGIN_PS) repair $(ECO_REPAIR) leaf slew $(ECO_LEAF_SLEW_PS) spef $(SPEF_DIR))
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
@@ -143,7 +154,8 @@ stitch:    $(BUILD)/5_2_stitch.odb
 repair:    $(BUILD)/5_3_repair.odb
 grt:       $(BUILD)/5_4_grt.odb
 route:     $(BUILD)/6_1_route.odb
-eco:       $(BUILD)/6_2_eco.odb
+clock-eco: $(BUILD)/6_2_clock.odb
+eco:       $(BUILD)/6_3_eco.odb
 final:     $(BUILD)/6_final.gds
 
 $(TECH_DIR)/padding.tcl $(TECH_DIR)/clock_ndr.tcl $(TECH_DIR)/reserved_tracks.tcl &: $(STAMPS)/tech.hash
@@ -189,9 +201,15 @@ $(BUILD)/6_1_route.odb: $(STAMPS)/route.hash
 	$(call run,6_1_route,INPUT_DB=$(BUILD)/5_4_grt.odb STAGE_DB=$@ REPORT_DIR=$(REPORTS) \
 	  $(OPENROAD) flow/route.tcl)
 
-$(BUILD)/6_2_eco.odb: $(STAMPS)/eco.hash
-	$(call run,6_2_eco,INPUT_DB=$(BUILD)/6_1_route.odb STAGE_DB=$@ SDC_FILE=$(FUNC_SDC) \
-	  REPORT_DIR=$(REPORTS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SPEF_DIR=$(SPEF_DIR) ECO_REPAIR=$(ECO_REPAIR) \
+ECO_ENV := SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(REPORTS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SPEF_DIR=$(SPEF_DIR) \
+           ECO_REPAIR=$(ECO_REPAIR) ECO_LEAF_SLEW_PS=$(ECO_LEAF_SLEW_PS)
+
+$(BUILD)/6_2_clock.odb: $(STAMPS)/clock_eco.hash
+	$(call run,6_2_clock,INPUT_DB=$(BUILD)/6_1_route.odb STAGE_DB=$@ ECO_STEP=clock $(ECO_ENV) \
+	  $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/6_3_eco.odb: $(STAMPS)/eco.hash
+	$(call run,6_3_eco,INPUT_DB=$(BUILD)/6_2_clock.odb STAGE_DB=$@ ECO_STEP=timing $(ECO_ENV) \
 	  $(OPENROAD) flow/eco.tcl)
 
 # The GDS is streamed by KLayout from the final DEF and the kit's cell
@@ -203,7 +221,7 @@ LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
              $(patsubst %,$(KIT_LEF)/%.lef,fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.hash
-	$(call run,6_final,INPUT_DB=$(BUILD)/6_2_eco.odb STAGE_DB=$(BUILD)/6_final.odb \
+	$(call run,6_final,INPUT_DB=$(BUILD)/6_3_eco.odb STAGE_DB=$(BUILD)/6_final.odb \
 	  STAGE_DEF=$(BUILD)/6_final.def STAGE_NETLIST=$(BUILD)/6_final.v $(OPENROAD) flow/final.tcl)
 	$(call run,6_gds,DESIGN=$(DESIGN) DEF_FILE=$(BUILD)/6_final.def GDS_FILE=$(BUILD)/6_final.gds \
 	  LEF_FILES="$(LEF_FILES)" CELL_GDS="$(CELL_GDS)" $(KLAYOUT) -zz -r scripts/stream_gds.py)
@@ -260,13 +278,15 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off run on the final layout, then the project's own checks
-# on the same database and netlist. Every step runs, and the target fails
-# if any of them failed.
+# The hand-off views with their read-back, which the rebuilt check compares
+# with handoff/, then the whole sign-off run on the final layout and the
+# project's own checks on the same database and netlist. Every step runs,
+# and the target fails if any of them failed.
 OWN_CHECKS := check-floorplan check-yield check-vt check-clock scan-shift reset-x
 
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
+	$(MAKE) -j3 views || status=1; \
 	$(SIGNOFF) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check CHECK_DB=$(BUILD)/6_final.odb SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \

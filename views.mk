@@ -27,11 +27,20 @@ VIEW_READBACK := $(VIEW_CHECKS)/lef.pass $(VIEW_CHECKS)/gds.pass $(VIEW_CHECKS)/
                  $(patsubst %,$(VIEW_CHECKS)/sta_%.pass,$(VIEW_MODES)) \
                  $(patsubst %,$(VIEW_CHECKS)/model_%.tsv,$(VIEW_CORNERS))
 
-.PHONY: pin-order
+# Small views committed in handoff/ and compared by sign-off's rebuilt check
+HANDOFF_DIR   := handoff
+HANDOFF_FILES := zrop.lef $(notdir $(VIEW_LIBERTY) $(VIEW_SDC)) zrop_pins.txt
+
+.PHONY: pin-order handoff
 
 views: $(VIEW_FILES) $(VIEW_READBACK)
 	@cat $(VIEW_CHECKS)/*.pass
 	@echo "views in $(VIEW_DIR)"
+
+# The committed copies are taken only from views whose read-back passed.
+handoff: views
+	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/
+	@echo "small views copied to $(HANDOFF_DIR), their run goes in $(HANDOFF_DIR)/README.rst"
 
 # ----------------------------------------------------------------------------
 # Pin order
@@ -70,7 +79,7 @@ $(VIEW_DIR)/zrop.gds: $(BUILD)/6_final.gds
 # The pin order of the routed block, which must equal the committed one
 $(VIEW_DIR)/zrop_pins.txt: flow/views/pin_order.tcl $(PIN_ORDER) $(FINAL_DB)
 	@mkdir -p $(VIEW_DIR)
-	$(call run,view_pins,PIN_DB=$(FINAL_DB) PIN_ORDER=$@ $(VIEW_TOOL) flow/views/pin_order.tcl)
+	$(call run,view_pins,PIN_DB=$(FINAL_DB) PIN_ORDER=$@ PIN_TARGET=views $(VIEW_TOOL) flow/views/pin_order.tcl)
 
 # ----------------------------------------------------------------------------
 # Read-back

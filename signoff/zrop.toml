@@ -132,3 +132,37 @@ reason = "No register has a writable bit above bit 3, so write data bits 31:4 ar
 what   = "latch"
 names  = ["scan_lockup_latch"]
 reason = "Lockup latch behind the reg_clk flops at the head of scan chain 0, holding their last bit for the clk flops in shift (ZROP specification, section 9)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each file has its own entry, because a glob over the views folder also
+# matches the model SDCs.
+[[rebuilt]]
+committed = "handoff/zrop.lef"
+built     = "build/zrop/views/zrop.lef"
+
+[[rebuilt]]
+committed = "handoff/zrop_SS.lib"
+built     = "build/zrop/views/zrop_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/zrop_TT.lib"
+built     = "build/zrop/views/zrop_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/zrop_FF.lib"
+built     = "build/zrop/views/zrop_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/zrop_func.sdc"
+built     = "build/zrop/views/zrop_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/zrop_shift.sdc"
+built     = "build/zrop/views/zrop_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/zrop_pins.txt"
+built     = "build/zrop/views/zrop_pins.txt"
