@@ -44,6 +44,11 @@ SPEF_DIR            ?=
 # sign-off's.
 ECO_LEAF_SLEW_PS ?= 50
 
+# The timing step of the ECO sizes up the taps of the latest sinks until the
+# clock skew at SS is under this bar, that of release 1.0 (76.0 ps), which
+# leaves 4 ps of the 80 ps limit for the reroute.
+ECO_SKEW_PS ?= 76
+
 # Hold is repaired at SS and FF with this margin over the sign-off bar.
 HOLD_MARGIN_PS ?= 10
 
@@ -136,7 +141,7 @@ $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 $(STAMPS)/clock_eco.hash: $(CLOCK_ECO_INPUTS) FORCE
 	$(call stamp,$(CLOCK_ECO_INPUTS),leaf slew $(ECO_LEAF_SLEW_PS) spef $(SPEF_DIR))
 $(STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_INPUTS),hold margin $(HOLD_MARGIN_PS) repair $(ECO_REPAIR) leaf slew $(ECO_LEAF_SLEW_PS) spef $(SPEF_DIR))
+	$(call stamp,$(ECO_INPUTS),hold margin $(HOLD_MARGIN_PS) repair $(ECO_REPAIR) leaf slew $(ECO_LEAF_SLEW_PS) skew $(ECO_SKEW_PS) spef $(SPEF_DIR))
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
@@ -202,7 +207,7 @@ $(BUILD)/6_1_route.odb: $(STAMPS)/route.hash
 	  $(OPENROAD) flow/route.tcl)
 
 ECO_ENV := SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(REPORTS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SPEF_DIR=$(SPEF_DIR) \
-           ECO_REPAIR=$(ECO_REPAIR) ECO_LEAF_SLEW_PS=$(ECO_LEAF_SLEW_PS)
+           ECO_REPAIR=$(ECO_REPAIR) ECO_LEAF_SLEW_PS=$(ECO_LEAF_SLEW_PS) ECO_SKEW_PS=$(ECO_SKEW_PS)
 
 $(BUILD)/6_2_clock.odb: $(STAMPS)/clock_eco.hash
 	$(call run,6_2_clock,INPUT_DB=$(BUILD)/6_1_route.odb STAGE_DB=$@ ECO_STEP=clock $(ECO_ENV) \

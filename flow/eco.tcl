@@ -296,6 +296,79 @@ if {$step eq "clock"} {
 }
 
 # ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+# A split adds a leaf driver to its tap, whose other leaves then arrive
+# later: in run 024 one ICGx8DC copy (5.7 fF of clock pin) took the sinks
+# under a trimmed BUFx8 tap 6 ps later and the skew at SS to 82.1 ps. On
+# the extraction of the split tree, the tap of the latest sink is made one
+# step stronger until the skew at SS is under ECO_SKEW_PS, and a step that
+# does not lower the skew is undone. Sizing keeps each net's pins, so the
+# extracted wire still holds for the sized tap.
+set tap_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+
+proc clock_extremes {} {
+  set earliest ""
+  set latest ""
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival $pin]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival $pin]
+    }
+  }
+  return [list $earliest $latest [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_driver {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [net_driver [[$inst findITerm $pin] getNet]]
+}
+
+if {$step eq "timing"} {
+  lassign [clock_extremes] earliest latest skew
+  puts [format "clock skew before SS  %.1f ps, latest %.1f ps at %s" $skew [lindex $latest 0] \
+    [get_full_name [lindex $latest 1]]]
+  for {set pass 0} {$pass < 8 && $skew > $::env(ECO_SKEW_PS)} {incr pass} {
+    set leaf [net_driver [[sta::sta_to_db_pin [lindex $latest 1]] getNet]]
+    set tap [input_driver $leaf]
+    set master [$tap getMaster]
+    if {![regexp {^(BUF[A-Za-z0-9]+)_ASAP7_75t_(.)$} [$master getName] -> base flavor]} {
+      break
+    }
+    set index [lsearch -exact $tap_steps $base]
+    if {$index < 0 || $index + 1 >= [llength $tap_steps]} {
+      break
+    }
+    $tap swapMaster [$db findMaster [lindex $tap_steps [expr {$index + 1}]]_ASAP7_75t_$flavor]
+    lassign [clock_extremes] next_earliest next_latest next_skew
+    if {$next_skew >= $skew} {
+      $tap swapMaster $master
+      puts [format "tap %s: %s stronger gives %.1f ps, undone" [$tap getName] $base $next_skew]
+      break
+    }
+    puts [format "tap %s: %s to %s, skew %.1f ps" [$tap getName] $base \
+      [lindex $tap_steps [expr {$index + 1}]] $next_skew]
+    lassign [list $next_earliest $next_latest $next_skew] earliest latest skew
+  }
+  puts [format "clock skew after SS  %.1f ps" $skew]
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 if {$step eq "timing"} {
