@@ -14,10 +14,11 @@ render backend. Its outline is an L whose notch in the upper right holds the
 color backend's blend block. The port-level behaviour is given in ZROP
 interface, and the design in ZROP specification.
 
-Every figure in these notes was measured on the routed layout of run 022,
-the release run of 1.0 (``make signoff`` and ``make views`` from a clean
-checkout of commit fc873ff), which is not signed off. The miss that remains
-is listed in section 12.
+Every figure in these notes was measured on the routed layout of run 026,
+the release run of 1.1 (``make signoff`` from a clean checkout of commit
+d39e73f, which also builds the views and runs the project's own checks).
+The layout passed its sign-off checks, and the known weaknesses that
+remain are listed in section 12.
 
 The main data of the block are given below.
 
@@ -32,7 +33,7 @@ Supply layers           VDD and VSS straps on M8 and M9
 Clocks                  ``clk`` 1.0 GHz, ``reg_clk`` 250 MHz, asynchronous
 Modes                   ``func`` and ``shift``
 Macros                  13 fakeram macros, all inside the L
-Instances               95,484 without taps and fillers, 786,656 with them
+Instances               95,513 without taps and fillers, 786,457 with them
 ======================  ====================================================
 
 2 Outline and notch
@@ -92,9 +93,8 @@ The register port's group includes ``reg_clk`` and ``reg_rst_n``, and the scan
 group ``scan_en``. The full list follows. It is the pin order file, which is
 generated from the floorplan database and from which both the floorplan and
 the LEF abstract draw their pins, so the list, the layout and the abstract
-agree pin for pin (section 10). The floorplan check of run 022 found every
-group on its edge and within its range (Own checks of run 022,
-check-floorplan).
+agree pin for pin (section 10). The floorplan check of run 026
+(check-floorplan) found every group on its edge and within its range.
 
 .. include:: ../flow/pin_order.txt
    :literal:
@@ -104,17 +104,18 @@ check-floorplan).
 
 ``clk`` enters on the bottom edge at x = 133.404 um. A port buffer drives the
 trunk to the root at (152.5, 90.6) um, and a three-level H-tree on M6 and M7
-reaches 564 leaf drivers: 407 clock gates and their copies, 144 buffers for
+reaches 576 leaf drivers: 416 clock gates and their copies, 147 buffers for
 the ungated flops and 13 SRAM buffers, each SRAM buffer within 5 um of its
-pin. ``reg_clk`` enters on the left edge at
-y = 105.564 um. Its port buffer feeds a chain of 11 delay buffers and then a
-short tree, so that its registers are clocked with the mean arrival of
-``clk``. The chain is needed in ``shift``, where both pins are driven by one
-tester clock at 100 MHz, in phase, and the reset copy crosses from
-``reg_clk`` to ``clk``.
+pin. Twelve leaf drivers, 9 gates and 3 buffers, whose routed clock pins saw
+over 50 ps at TT were split in two by location after routing, so 24 of the
+576 are halves. ``reg_clk`` enters on the left edge at y = 105.564 um. Its
+port buffer feeds a chain of 11 delay buffers and then a short tree, so
+that its registers are clocked with the mean arrival of ``clk``. The chain
+is needed in ``shift``, where both pins are driven by one tester clock at
+100 MHz, in phase, and the reset copy crosses from ``reg_clk`` to ``clk``.
 
 The top balances its clocks to the mean arrival at the block's port
-registers. The latencies below are those of run 022 with the sign-off
+registers. The latencies below are those of run 026 with the sign-off
 derates and parasitics, measured from the clock pin as the mean of early and
 late arrival. Sign-off drives the pin through a BUFx4. The timing model and
 the views check take an ideal edge (0 ps transition) at the pin, and the
@@ -124,32 +125,30 @@ model's clock tree paths give the earliest and latest register.
 Clock    Corner  Mean, port registers,   Mean, all registers,  Model clock tree path,
                  BUFx4 (ps)              ideal edge (ps)       min to max (ps)
 =======  ======  ======================  ====================  =========================
-clk      SS      248.3                   238.9                 194.7 to 279.0
-clk      TT      187.3                   181.3                 147.5 to 214.1
-clk      FF      153.6                   149.2                 121.0 to 177.6
+clk      SS      248.4                   238.9                 194.7 to 274.4
+clk      TT      187.4                   181.3                 147.4 to 208.6
+clk      FF      153.7                   149.3                 121.0 to 173.8
 reg_clk  SS      259.9                   250.2                 243.0 to 256.2
 reg_clk  TT      190.2                   184.2                 179.0 to 188.9
 reg_clk  FF      149.9                   145.3                 141.4 to 149.2
 =======  ======  ======================  ====================  =========================
 
-Insertion, skew and port skew meet their limits at every corner, but the
-clock-pin slew at TT does not on 7 pins (section 12), so a tree that fixes
-it may move these latencies by a few ps.
+Insertion, skew and port skew meet their limits at every corner, and the
+clock-pin slew meets its limit at TT.
 
-The project's own checks on the same layout (Own checks of run 022) gave
-the clock and yield figures below, on OpenRCX parasitics of the routed
-database.
+The project's own checks on the same layout gave the clock and yield
+figures below, on OpenRCX parasitics of the routed database.
 
 ==============================  ===========================================
-Check                           Run 022
+Check                           Run 026
 ==============================  ===========================================
-Insertion, SS / TT / FF         303.8 / 231.7 / 191.5 ps (limit 350 ps)
-Skew over all sinks             76.0 / 61.2 / 52.8 ps (limit 80 ps)
-Port-register skew, ``clk``     26.4 / 20.5 / 18.3 ps (limit 50 ps)
-Clock-pin slew at TT            71.8 ps (limit 60 ps), not met
+Insertion, SS / TT / FF         298.9 / 225.9 / 187.5 ps (limit 350 ps)
+Skew over all sinks             71.3 / 55.5 / 48.8 ps (limit 80 ps)
+Port-register skew, ``clk``     26.4 / 19.8 / 17.4 ps (limit 50 ps)
+Clock-pin slew at TT            57.4 ps (limit 60 ps)
 Non-leaf clock wire on M6, M7   92.2% of 2,309 um (at least 90%)
 Clock trunks                    41 of 41 at double spacing
-Padding                         every one of 17,996 padded cells keeps its
+Padding                         every one of 18,005 padded cells keeps its
                                 empty site
 Reserved M7 tracks              no shape on any of the 1,092
 SLVT share                      0.0% (at most 25%)
@@ -208,13 +207,13 @@ The crossings between ``reg_clk`` and ``clk`` inside the block are bounded to
 1000 ps with no hold check. In ``shift`` every port has 4000 ps against a
 10 ns clock on both pins.
 
-The reference pins of run 022's hand-off SDC are listed below.
+The reference pins of run 026's hand-off SDC are listed below.
 
 =======  ===========  ======================================================
 Mode     Clock        Reference pin
 =======  ===========  ======================================================
-func     ``clk``      ``u_quad_fifo/f_data[109]$_DFFE_PP_/CLK``
-shift    ``clk``      ``u_tile_ctrl/sv_is_flush_next$_SDFF_PP0_/CLK``
+func     ``clk``      ``u_plane_fitter/written[20]$_SDFF_PP0_/CLK``
+shift    ``clk``      ``u_tile_ctrl/sv_job[1]$_DFF_P_/CLK``
 both     ``reg_clk``  ``u_reg_port/reg_rdata[24]$_DFFE_PP_/CLK``
 =======  ===========  ======================================================
 
@@ -260,11 +259,10 @@ of block wiring for chip routing over the block: the track centres lie at
 x = 0.208 + 0.256 k um, 1,092 across the box. Over the L the abstract's M7
 obstruction is open 0.048 um either side of each such centre, as far as the
 edges of the block's wires on the neighbouring tracks, so a 0.032 um top
-wire on a reserved track keeps the layer's spacing. In run 022 the yield
-check found none of the 13,266 M7 shapes on a reserved track and every
-other yield rule met: each padded cell has its empty site, and all 41 clock
-trunks keep twice the minimum spacing on M6 and M7 (Own checks of run 022,
-check-yield).
+wire on a reserved track keeps the layer's spacing. In run 026 the yield
+check (check-yield) found none of the 13,248 M7 shapes on a reserved track
+and every other yield rule met: each padded cell has its empty site, and
+all 41 clock trunks keep twice the minimum spacing on M6 and M7.
 
 9 Scan
 ======
@@ -283,8 +281,8 @@ Port            Direction  Use
 ==============  =========  ===============================================
 
 While ``scan_en`` is 1 every clock gate is open and no macro is written. The
-shift simulation of run 022 passed a pattern through all 16 chains (Own
-checks of run 022, scan-shift).
+shift simulation of run 026 (scan-shift) passed a pattern through all 16
+chains.
 
 10 Hand-off views
 =================
@@ -310,13 +308,40 @@ Pin order           ``zrop_pins.txt``          none              compared with t
                                                                  committed pin order
 ==================  =========================  ================  ==========================
 
+The small views are also committed in the folder ``handoff/`` (ZROP small
+hand-off views). These are the LEF abstract, the Liberty models at SS, TT
+and FF, the SDC of ``func`` and of ``shift`` and the pin order. Sign-off's
+rebuilt check compares each committed file with the one just built. The
+LEF, SDC and pin order files must match word by word, and a Liberty figure
+may differ from the built one by 1%, or by 0.5 ps in a timing table. The
+GDS, the netlists and the SPEF files are not committed and stay built by
+``make views``. Their sha256 sums in run 026 are listed below.
+
+==================  ================================================================
+File                sha256
+==================  ================================================================
+``zrop.gds``        7f90cffb399d00d9bae2e53bb77c6ce24ca26b79f09d9c4b0bbbe52a5cbf0108
+``zrop.v``          5d106e53fd55c06e4c558599ba6224aab47a1b0ed629eab8cfc7f7f0202d7909
+``zrop_pg.v``       70d01ccaa1831d61f9c779017e3ed9497b3767cec59c118165fd1b2f4af44d99
+``zrop_SS.spef``    a3e49b01a05ce33031d75461fee3ec44d54c3491320a7bbf14b636ba7eb7c235
+``zrop_TT.spef``    a3e49b01a05ce33031d75461fee3ec44d54c3491320a7bbf14b636ba7eb7c235
+``zrop_FF.spef``    a3e49b01a05ce33031d75461fee3ec44d54c3491320a7bbf14b636ba7eb7c235
+==================  ================================================================
+
+The GDS and the SPEF files carry the time they were written, in the
+GDS library and cell headers and in the SPEF ``*DATE`` line, so a rebuild
+of the same layout gives other sums. Against run 025, whose layout run 026
+repeats, the GDS differed only in those header dates, the SPEF only in its
+``*DATE`` line, and the netlists not at all. The three SPEF files are one
+extraction, as described below, so their sums are equal.
+
 The GDS is the final stream, with the kit's layer map and every cell kept as
 an instance. OpenROAD has no GDS reader, so it is read back by KLayout, which
 merges it at the chip. The netlist without supply pins leaves out taps and
 fillers, and the one with supply pins, which is the one for LVS, keeps them.
 The parasitics are extracted with the sign-off rules (the kit's single rule
 set and sign-off's cut resistances), so the three files are the same, and
-SS matches sign-off's extraction of run 022 net for net (97,886 nets, each
+SS matches sign-off's extraction of run 026 net for net (97,915 nets, each
 with the same total capacitance).
 
 Each timing model is written in its own session with one corner loaded,
@@ -332,28 +357,28 @@ registers, 10,378 of them clocked through a clock gate. Every gate's test
 enable is held at 1 in that mode, and OpenSTA then passes no rising edge
 through the kit's gates, so those registers and the scan inputs they feed
 are untimed there. Sign-off times them and found no unconstrained endpoint
-in ``shift`` in run 022, so the top must time ``shift`` the same way or on
+in ``shift`` in run 026, so the top must time ``shift`` the same way or on
 sign-off's results.
 
 The abstract is a CLASS BLOCK macro of the box's size. Its signal pins are
 drawn from the pin order and checked against the database, and its
 obstructions cover the L on M1 to M9 except the reserved M7 openings.
 
-The read-back of run 022 gave the following results (Views of run 022).
+The read-back of run 026 gave the following results.
 
 ==================  ==========================================================
 View                Result
 ==================  ==========================================================
-GDS                 one top cell, 786,656 instances equal to the DEF's
+GDS                 one top cell, 786,457 instances equal to the DEF's
                     components, every cell but the fakeram macros drawn,
                     metal, via and pin layers of the kit's map present
-Netlist             both link, 95,484 and 786,656 instances, 1,274 ports
+Netlist             both link, 95,513 and 786,457 instances, 1,274 ports
 Parasitics          every driver with a load annotated
 Constraints         ``func`` leaves no register unclocked and no endpoint
-                    unconstrained, and gives setup +7.9 ps and hold
-                    +32.1 ps at SS, where sign-off gave +7.9 ps and
-                    +31.6 ps. ``shift`` leaves no register unclocked and
-                    gives setup +655.6 ps and hold +32.1 ps at SS on the
+                    unconstrained, and gives setup +8.0 ps and hold
+                    +32.1 ps at SS, where sign-off gave +8.0 ps and
+                    +32.1 ps. ``shift`` leaves no register unclocked and
+                    gives setup +655.6 ps and hold +19.0 ps at SS on the
                     registers it times
 Timing model        every port present at each corner, VDD and VSS as
                     supply pins only
@@ -362,7 +387,7 @@ LEF abstract        size, every pin and both supplies equal to the layout,
                     open, placed as an instance
 Pin order           the routed block's pins equal the committed pin order,
                     and the pins drawn from it on the floorplan database of
-                    run 022 equal that database's 1,274 pins in layer,
+                    run 026 equal that database's 1,274 pins in layer,
                     shape and status
 ==================  ==========================================================
 
@@ -379,20 +404,20 @@ fakeram macro, so none of the figures rests on the typical-only views.
 ==================  ==========  ================  ================  ================
 Port                Figure      SS (ps)           TT (ps)           FF (ps)
 ==================  ==========  ================  ================  ================
-``quad_valid``      setup       166.7 / 198.1     115.4 / 138.8     88.5 / 107.5
-``quad_valid``      hold        110.9 / 131.5     83.3 / 98.9       69.4 / 82.2
-``mask_ready``      setup       206.6 / 239.5     142.3 / 166.4     108.5 / 127.7
-``mask_ready``      hold        99.9 / 121.1      89.4 / 104.8      82.1 / 94.3
-``mem_rsp_valid``   setup       -73.8 / -55.7     -71.7 / -58.4     -71.8 / -61.1
-``mem_rsp_valid``   hold        124.4 / 143.7     110.4 / 124.5     100.4 / 111.6
+``quad_valid``      setup       166.4 / 197.8     115.2 / 138.6     88.4 / 107.3
+``quad_valid``      hold        111.2 / 131.9     83.5 / 99.2       69.6 / 82.4
+``mask_ready``      setup       206.4 / 239.2     142.1 / 166.2     108.4 / 127.6
+``mask_ready``      hold        99.7 / 121.0      89.3 / 104.7      82.0 / 94.2
+``mem_rsp_valid``   setup       -53.5 / -35.9     -60.3 / -47.3     -60.5 / -50.2
+``mem_rsp_valid``   hold        104.5 / 123.3     95.6 / 109.3      88.5 / 99.4
 ``reg_req``         setup       -42.4 / -22.0     -44.8 / -30.2     -40.3 / -29.0
 ``reg_req``         hold        174.9 / 191.9     134.9 / 147.1     108.8 / 118.3
-``quad_ready``      latest      711.3 / 705.6     554.4 / 550.5     466.7 / 464.0
-``quad_ready``      earliest    633.2 / 429.0     490.9 / 312.7     410.8 / 247.4
-``mask_valid``      latest      821.1 / 801.9     632.4 / 620.4     523.4 / 515.1
-``mask_valid``      earliest    731.3 / 475.3     557.9 / 336.2     457.6 / 256.7
-``mem_req_data``    latest      460.9 / 442.4     330.6 / 319.0     257.0 / 249.0
-``mem_req_data``    earliest    411.5 / 372.8     296.8 / 270.8     231.8 / 213.2
+``quad_ready``      latest      711.3 / 705.6     554.3 / 550.5     466.7 / 464.0
+``quad_ready``      earliest    633.2 / 429.3     490.9 / 312.9     410.8 / 247.6
+``mask_valid``      latest      820.9 / 801.7     632.5 / 620.4     523.5 / 515.2
+``mask_valid``      earliest    731.2 / 475.1     557.9 / 336.1     457.6 / 256.6
+``mem_req_data``    latest      461.0 / 442.6     330.7 / 319.1     257.0 / 249.1
+``mem_req_data``    earliest    411.7 / 373.0     296.9 / 270.9     231.8 / 213.3
 ``reg_ack``         latest      510.7 / 492.2     358.0 / 346.5     270.8 / 263.2
 ``reg_ack``         earliest    455.7 / 393.0     322.1 / 281.0     244.8 / 215.5
 ==================  ==========  ================  ================  ================
@@ -407,7 +432,7 @@ summed up below.
 Figure                     SS (ps)         TT (ps)         FF (ps)
 =========================  ==============  ==============  ==============
 Setup time, ``clk`` ports  -18 to -33      -13 to -24      -10 to -19
-Hold time, ``clk`` ports   -19 to -21      -14 to -16      -11 to -13
+Hold time, ``clk`` ports   -19 to -22      -14 to -16      -11 to -13
 Setup and hold, reg port   -17 to -20      -12 to -15      -10 to -11
 Latest clock-to-output     +6 to +20       +4 to +12       +3 to +8
 Earliest clock-to-output   +34 to +256     +22 to +222     +16 to +201
@@ -428,23 +453,23 @@ model.
 12 Open misses
 ==============
 
-The block is not signed off. The release run, run 022, ended with one
-check open, clocks: the clock-pin slew at TT. Its ``make signoff`` verdict
-read SIGNOFF FAIL because the pending rows of slack and electrical were
-still those of run 018 while nothing failed under them; those rows are
-removed. The goals are met: 1,999 test cycles per 1,000 quads against at
-most 2,000, and a refit loop of 35 cycles against at most 40. The miss that
-remains is listed below with its figure, together with the weaknesses found
-in the views.
+No miss remains open. The sign-off checks of run 026's layout passed, the
+clocks among them, and no row is pending. The clock-pin slew at TT, which
+was open in release 1.0, now reads 57.4 ps against 60 ps. The goals are
+met: 1,999 test cycles per 1,000 quads against at most 2,000, and a refit
+loop of 35 cycles against at most 40. The known weaknesses are listed below
+with their figures.
 
 ================================  =====================================================
-Item                              Figure (run 022)
+Item                              Figure (run 026)
 ================================  =====================================================
-Clock-pin slew at TT              71.8 ps against 60 ps on 7 of 14,430 pins, under
-                                  one clock-gate copy of 32 flops in the tile
-                                  buffer (``u_tile_buffer/u_row_gate/u_icg_copy11``)
+Split clock leaves over 50 ps     57.4 and 51.7 ps at TT (limit 60 ps) on the
+                                  copies split from
+                                  ``u_tile_buffer/u_row_gate/u_icg_copy11`` and
+                                  ``clkbuf_leaf_28``, 16 flops each, because no
+                                  free site lies near their sinks
 Model, earliest clock-to-output   up to 256 ps later than the block at SS
-Model, input setup and hold       up to 33 ps and 21 ps short at SS
+Model, input setup and hold       up to 33 ps and 22 ps short at SS
 ``shift`` in OpenSTA              10,448 registers untimed, 10,378 of them behind
                                   held-open clock gates (section 10)
 ================================  =====================================================

@@ -69,9 +69,9 @@ in the quad FIFO (its write buffer and read registers of 448-bit entries),
 the kit (SDFH) has only a QN output, so synthesis keeps an inverter on each
 QN that drives true logic.
 The 9,009 hold buffers of run 011 are the largest share of the buffers
-added after placement, and section 11.3 gives their cause in the clock tree. In the release run (run 022) the routed database holds 95,471 cells,
-4,972 of them hold buffers (4,735 after the tree, 171 at global route and
-66 in the routed ECO).
+added after placement, and section 11.3 gives their cause in the clock tree. In the release run of 1.1 (run 026) the routed database holds 95,500
+cells, 4,989 of them hold buffers (4,735 after the tree, 171 at global
+route and 83 in the routed ECO).
 
 The targets below are the specification's. The sign-off limits hold the
 locked part of them.
@@ -1062,14 +1062,50 @@ step toward the latest arrival is undone where it takes a leaf over that
 bar. Each SRAM clock buffer stands at its pin, in the rows of the channel
 beside its macro.
 
-On the routed layout of run 022, the release run, the tree reads 303.8 ps of
-insertion and 76.0 ps of skew at SS (231.7 and 61.2 ps at TT, 191.5 and
-52.8 ps at FF), port-register skew of 26 ps, and 92.2% of its trunk wire on
-M6 and M7. Clock-pin slew at TT misses its limit, with 71.8 ps on 7 of
-14,430 pins under one ICGx8DC copy of 32 flops in the tile buffer, whose
-routed leaf wire is slower than its placement estimate. This miss is open;
-a lower bar with gate splits (run 023) brought it to about 60.3 ps but put
-the split gate's scan-enable pins over the slew limit, and is not adopted.
+The leaf drivers are judged once more on the routed wire. The clock step
+of the ECO extracts the routed database, times it at TT and splits every
+leaf driver whose clock pins see an edge over 50 ps in two. The sinks are
+halved by count along the longer side of their box, the copy takes the
+driver's master and inputs and the half farther from the driver, and each
+driver is legalized at the centroid of its half on a free site, with every
+other cell locked. No stage is added, so a split leaf stays at the depth of
+the others and the trim's balance holds. The nets whose pins changed are
+routed again, and the timing step of the ECO then repairs the hold and
+setup that the earlier arrival of the split leaves moves. The 10 ps between
+the bar and the limit covers the timing step's reroutes and the difference
+between the flow's extraction and sign-off's.
+
+A split adds a leaf driver to its tap, so the tap's other leaves arrive a
+little later. In run 024 an ICGx8DC copy (5.7 fF of clock pin) under a tap
+that the trim had sized down to BUFx8 took those sinks 6 ps later and the
+skew at SS to 82.1 ps. The timing step therefore times the extracted tree
+at SS first and sizes the tap of the latest sink one step up until the skew
+is under 76 ps, the figure of release 1.0. A step that does not lower the
+skew is undone. Sizing keeps each net's pins, so the extracted wire still
+holds while the steps are judged.
+
+The split leaves of the release layout are listed below, with the worst
+clock-pin slew at TT on routed wire before the split and of each half
+after the timing step (run 026).
+
+=================================================  ========  ==========  ==============
+Leaf driver                                        Sinks     Before      After, halves
+=================================================  ========  ==========  ==============
+``u_tile_buffer/u_row_gate/u_icg_copy11`` ICGx8DC  32        71.8 ps     32.5, 57.5 ps
+``clkbuf_leaf_85`` BUFx10                          32        60.4 ps     18.0, 28.3 ps
+``clkbuf_leaf_28`` BUFx10                          32        57.7 ps     16.7, 51.7 ps
+Eight more gates and one buffer                    25 to 32  50.4 to     15.9 to 29.0 ps
+                                                             56.2 ps
+=================================================  ========  ==========  ==============
+
+Two halves stay over the bar, because the rows around their sinks hold no
+free site: the copy of ``u_icg_copy11`` stands 11.2 um and that of
+``clkbuf_leaf_28`` 9.4 um from the centroid of its sinks.
+
+On the routed layout of run 026, the release run of 1.1, the tree reads
+298.9 ps of insertion and 71.3 ps of skew at SS (225.9 and 55.5 ps at TT,
+187.5 and 48.8 ps at FF), port-register skew of 26.4 ps, 92.2% of its trunk
+wire on M6 and M7, and a worst clock-pin slew of 57.4 ps at TT.
 
 12 Verification and sign-off
 ============================
@@ -1237,14 +1273,19 @@ section 10.1 was derived from this RTL's scan netlist.
 A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit, and coverage runs in CI from freeze on.
 
-12.6 Release 1.0
-----------------
+12.6 Releases
+-------------
 
 Release 1.0 is commit fc873ff, beside the RTL freeze at commit 1ad1e20: the
 RTL is the frozen one, and the layout, the sign-off run and the hand-off
 views are those of run 022, made by ``make signoff`` and ``make views`` from
-a clean checkout of that commit. Later commits change only documents, run
-records and the pending rows, and take back the trial of run 023, so that
-their flow, constraints and RTL equal those of commit fc873ff. The
-project's README gives the verdict and every figure of the release run, and
-the integration notes give the block's data for chip integration.
+a clean checkout of that commit. It met every target but the clock-pin
+slew at TT.
+
+Release 1.1 is commit 0613d1b, on the same RTL and outline. Its flow is that
+of commit d39e73f, which adds the clock step and the tap balance of section
+11.3 to the routed ECO, and the commit adds the hand-off views of that flow's
+layout. The layout, the sign-off run and the views are those of run 026,
+``make signoff`` from a clean checkout, which ended in SIGNOFF PASS. The
+project's README gives every figure of the release run, and the integration
+notes give the block's data for chip integration.

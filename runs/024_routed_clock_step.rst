@@ -2,16 +2,15 @@
 .. 024_routed_clock_step.rst  Clock leaf splits judged on routed wire
 .. ============================================================================
 
-==============================================
+===============================================
 Run 024: clock leaf splits on the routed layout
-==============================================
+===============================================
 
 Run 024 starts from the routed database of run 022 (``6_1_route.odb``, flow
 of commit fc873ff) and runs the two ECO stages of commit ab5d9f1, the final
 database, ``make handoff`` and a whole ``signoff run --record``, 8 threads.
 The stages before detailed routing are unchanged from commit fc873ff, so
-run 024 is the layout that a whole run of commit ab5d9f1 gives, which run
-025 repeats from a clean checkout.
+run 024 is the layout that a whole run of commit ab5d9f1 gives.
 
 1 Cause
 =======
@@ -123,7 +122,23 @@ hold checks of ``shift``, but not the scan inputs' own budgets in
 ``shift``, and the nets that it opened for their split points were
 routed again.
 
-5 Repeatability
+5 Own checks
+============
+
+The own checks on the same database and netlist passed but for
+``check-clock`` at SS::
+
+    FAIL  clock_skew             SS 82.1 ps, earliest 227.8 ps at u_tile_buffer/g_slot_line[52].line_q[5]$_DFF_P_/CLK, limit 80 ps
+    PASS  clock_slew             TT 57.4 ps at u_tile_buffer/row_q[125]$_DFF_P_/CLK, limit 60 ps at TT
+
+The latest sinks, at 309.8 ps against 303.8 ps in run 022, hang on
+``clkbuf_leaf_60`` below the tap ``clk_tree_2_0_1``, a BUFx8 that the trim
+had sized down and that now also drives the ICGx8DC copy of
+``u_mem_port/g_entry[6].u_entry_gate/u_icg`` (5.7 fF of clock pin and its
+wire). Insertion was 309.8, 234.6 and 192.9 ps and skew 82.1, 64.1 and
+54.1 ps at SS, TT and FF.
+
+6 Repeatability
 ===============
 
 A clean checkout of commit 8f35a47, whose flow up to detailed routing
@@ -131,13 +146,14 @@ equals that of commit fc873ff, was run to ``6_1_route.odb`` beside this
 run. Its floorplan, tree, stitched, globally routed and detailed routed
 databases are byte for byte those of run 022, and only the placement and
 repair databases differ in bytes while the stages after them do not. A
-release run of commit ab5d9f1 therefore starts its ECO from the database
-that run 024 started from.
+run of the same flow from a clean checkout therefore starts its ECO from
+the database that run 024 started from.
 
-6 Decision
+7 Decision
 ==========
 
-The clock step is adopted for release 1.1. The leaves that stay over 50 ps
-are a known weakness. A second split of a half that stays over the bar,
-or letting the legalizer move a few neighbours of a split driver, would
-lower them.
+The clock step is kept, and the skew it costs is repaired in the timing
+step, which sizes up the tap of the latest sink (run 025). The leaves that
+stay over 50 ps are a known weakness. A second split of a half that stays
+over the bar, or letting the legalizer move a few neighbours of a split
+driver, would lower them.

@@ -8,74 +8,82 @@ tiles move to the backend's depth cache over a credit-based memory port. The
 block is one flat level, `zrop`, on ASAP7 at 1.0 GHz, with 13 fakeram macros
 and an L-shaped outline around the color backend's blend block.
 
-![Routed layout of release 1.0, run 022](runs/022_final_layout.png)
+![Routed layout of release 1.1, run 026](runs/026_final_layout.png)
 
-The picture is the routed and filled layout of release 1.0, run 022
-(commit fc873ff): cell density in blue, macros in gray, the notch hatched,
-pins in red.
+The picture is the routed and filled layout of release 1.1, run 026
+(commit d39e73f's flow): cell density in blue, macros in gray, the notch
+hatched, pins in red.
 
 ## Status
 
-**Release 1.0 is commit fc873ff. It is not signed off**: the clock-pin
-slew at TT misses its limit of 60 ps on 7 of 14,430 pins (71.8 ps), and
-every other sign-off check passes. The RTL is frozen at commit 1ad1e20
-(LANES = 8), and the outline of 279.7 x 215.1 um was derived from its scan
-netlist.
+**Release 1.1 is commit 0613d1b (tag v1.1), and it is signed off**: `make
+signoff` from a clean checkout with an empty build folder ended in SIGNOFF
+PASS for `zrop`, with `signoff/pending` empty, and every own check passed.
+The RTL is frozen at commit 1ad1e20 (LANES = 8), and the outline of 279.7 x
+215.1 um was derived from its scan netlist. Release 1.0 (commit fc873ff,
+tag v1.0, run 022) stays buildable and missed only the clock-pin slew.
 
-The release run is run 022: `make signoff` once, from a clean checkout of
-commit fc873ff with an empty build folder, 8 threads, in 126 minutes on a
-machine shared with other runs: 86 minutes of flow, 32 of sign-off, and the
-own checks (record in `runs/022_channel_rows_and_routed_eco.rst`). Its sign-off verdict read
-SIGNOFF FAIL: slack and electrical failed only because their pending rows,
-left from run 018, no longer had anything failing under them, and clocks
-was open. The own checks passed but for `check-clock` at TT, on the same
-pins. With the pending rows brought up to date (commit b79ae9f), a whole
-`signoff run --record` on the same layout gave SIGNOFF OPEN, clocks being
-the only open check, and wrote `runs/signoff.csv`; `signoff run --release`
-gave SIGNOFF FAIL with clocks as its only failed check and 27 checks
-passed. `make views` built and read back
-every hand-off view of that layout (`runs/022_views.txt`). Later commits
-change only documents, run records and pending rows, and take back the
-trial of run 023, so the flow, constraints and RTL of the present commit
-equal those of fc873ff (`git diff fc873ff -- flow scripts constraints rtl
-Makefile views.mk` is empty).
+The release run is run 026, recorded in `runs/026_release_run.rst`. It
+started from a clean checkout of commit d39e73f, whose flow is that of
+release 1.1, and the checkout moved on to commit 0613d1b during detailed
+routing. That commit adds only the committed views and the sign-off figures
+of run 025, files that no flow stage reads. The flow took 121 minutes and
+the views, sign-off and own checks about 75 more, on a machine shared with
+other runs. Sign-off gave SIGNOFF PASS with 30 checks passed: the lock
+check compared the project with the specification's lock, the rebuilt
+check found the seven committed views equal to those just built, and the
+record check found the figures of `runs/signoff.csv` within its bars.
+`signoff run --release` on the same layout also gave SIGNOFF PASS. The
+layout is byte for byte that of run 025 (`runs/025_tap_balance.rst`),
+whose figures `runs/signoff.csv` holds.
+
+Release 1.1 closes the clock-pin slew at its cause. The ECO now has a
+clock step: it extracts the routed database, times it at TT, and splits
+every leaf driver whose clock pins see over 50 ps in two by location, at
+the depth of the other leaves. Its timing step then sizes up the taps of
+the latest sinks until the skew at SS is under 76 ps, and repairs as
+before. The ECO also opens every kept net whose wire ends on a gcell line
+inside one of its own pins, where the detailed router stopped with DRT-1231
+in runs 023 and 024. Both ECO routes of the release run ended in one
+attempt. The small hand-off views are committed in `handoff/` and compared
+by sign-off's rebuilt check.
 
 Closed: function (bench, coverage, mutants, equivalence, gate simulation,
 four-state reset, scan shift), size and goals, floorplan, power grid and IR
 drop, the DRC deck, lvs, the routed rule check, setup and hold in both
-modes at every corner, slew and capacitance, insertion, skew and port skew,
-the trunk layers and the yield rules, and the hand-off views.
+modes at every corner, slew and capacitance, clock-pin slew, insertion,
+skew and port skew, the trunk layers and the yield rules, and the hand-off
+views.
 
-Open, each in `signoff/pending` with its cause:
-
-- Clock-pin slew at TT: 71.8 ps against 60 ps on 7 pins under one ICGx8DC
-  gate copy of 32 flops in the tile buffer, whose routed leaf wire reads
-  1.15 times its placement estimate. Four attempts are recorded: gate
-  copies of 16 flops (run 019), stronger leaf drivers (run 021), rows for
-  the SRAM buffers and a trim bar (run 022), and a lower bar with gate
-  splits (run 023: about 60.3 ps, but the split gate's scan-enable pins
-  went over the slew limit and its ECO needed three routing attempts).
+Open: nothing is pending.
 
 Known weaknesses, not failures of a check:
 
+- Two halves of split leaves read over the 50 ps bar at TT, 57.4 ps
+  (`u_tile_buffer/u_row_gate/u_icg_copy11_split`, 16 flops) and 51.7 ps,
+  because no free site lies within 9 to 11 um of their sinks' centroids.
+  The margin to the 60 ps limit is 2.6 ps, below the 55 ps that was aimed
+  at. A second split of such a half, or letting legalization move a few
+  neighbours, would lower it.
+- Hold margin at FF is 6.3 ps (10.0 ps in release 1.0), on scan-input
+  paths whose routed wire reads slower than the ECO's hold repair assumed.
 - The timing model carries one clock-to-output arc per output, that of the
   longest path, so its earliest clock-to-output is up to 256 ps later than
   the block's at SS; the integration notes ask the top to time hold at the
   outputs on the routed netlist.
-- The routed ECO reroutes only the nets it opens, but its detailed route
-  can stop on a pin left without an access point (DRT-1231) on a net it did
-  not open; it opens that net and starts again, at most three times. Run
-  022 needed one attempt, run 023 three; the cause of the lost access
-  points was not traced.
+- The ECO's detailed route keeps a retry that opens the net of a pin named
+  by DRT-1231 and starts again, at most three times; it was not needed in
+  runs 024 to 026.
 - The floorplan check reads the stitched database's scan inputs as tied
   low (a note, `scan_chains`), since it looks for the tie net by name.
 - Six-line duplicates remain (listed by the `duplicates` tool) between the
   verdict procedures of the LEF and STA read-back scripts, the trunk query
   of `clock_route.tcl` and its bad case, the pin query of the abstract and
-  pin-order scripts, and the filler step of the route and ECO stages.
+  pin-order scripts, the filler step of the route and ECO stages, and the
+  leaf-slew query of `leaf_slew.tcl` and the clock structure script.
 
 The targets against the release run are given below. Every figure is from
-run 022 (commit fc873ff) unless the row says otherwise.
+run 026 unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -92,26 +100,26 @@ run 022 (commit fc873ff) unless the row says otherwise.
 | Structure, crossings, equivalence, gate simulation | pass | pass on the routed netlist | whole sign-off |
 | Setup WNS at SS, after the tree and repair | 0 | +2.3 ps | flow log |
 | Global route overflow, without `-allow_congestion` | 0 | 0 | flow log |
-| Detailed route violations | 0 | 0, and 0 after the ECO | flow log |
-| Setup WNS, routed, func at SS | 0 | +7.9 ps | whole sign-off |
-| Hold WNS, routed, func at FF and SS, shift at SS | 0 | +10.0, +31.6, +31.6 ps | whole sign-off |
+| Detailed route violations | 0 | 0, and 0 after each ECO step | flow log |
+| Setup WNS, routed, func at SS | 0 | +8.0 ps | whole sign-off |
+| Hold WNS, routed, func at FF and SS, shift at FF | 0 | +6.8, +32.1, +6.3 ps | whole sign-off |
 | Slew and capacitance, routed | Liberty and SDC limits | 0 pins over | whole sign-off |
 | DRC deck | clean | clean | whole sign-off |
 | Routed rule check | clean | clean | whole sign-off |
 | GDS against the database, lvs | every wire and via | pass | whole sign-off |
-| Clock insertion, SS, TT, FF | 350 ps | 303.8, 231.7, 191.5 ps | check-clock |
-| Clock skew, all sinks, SS, TT, FF | 80 ps | 76.0, 61.2, 52.8 ps | check-clock |
-| Clock-pin slew at TT | 60 ps | 71.8 ps on 7 of 14,430 pins: **not met** | whole sign-off and check-clock |
-| Port-register skew at SS | 50 ps | 26.4 ps | check-clock |
+| Clock insertion, SS, TT, FF | 350 ps | 298.9, 225.9, 187.5 ps | check-clock |
+| Clock skew, all sinks, SS, TT, FF | 80 ps | 71.3, 55.5, 48.8 ps | check-clock |
+| Clock-pin slew at TT | 60 ps | 57.4 ps, 0 of 14,430 pins over | whole sign-off and check-clock |
+| Port-register skew at SS | 50 ps | 26.4 ps | whole sign-off and check-clock |
 | Non-leaf clock wire on M6 and M7 | 90% | 92.2% | check-clock |
 | Clock trunks at double spacing | every trunk | 41 of 41 | check-yield |
 | Starting utilization over the L | 52% | 52.1% | check-floorplan |
-| Cells, fill, taps and macros aside | size bar 100,050 synthesized | 78,846 counted by sign-off, 95,471 routed | whole sign-off |
+| Cells, fill, taps and macros aside | size bar 100,050 synthesized | 78,846 counted by sign-off, 95,500 routed | whole sign-off |
 | SLVT share | 25% | 0% | check-vt |
 | Yield rules | padding kept, reserved M7 tracks empty | pass | check-yield |
 | Static IR drop, VDD and VSS | 3% | 1.51%, 1.21% | whole sign-off |
-| Hand-off views | each read back | all pass | make views |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, clocks open (whole run with current pending rows); SIGNOFF FAIL under `--release`, clocks alone; `make signoff` also failed slack and electrical on stale pending rows | whole sign-off, `--record` and `--release` |
+| Hand-off views | each read back, committed ones rebuilt equal | all pass, rebuilt 7 of 7 | make views, whole sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS | whole sign-off, `--release` |
 
 The planned size is derived in the specification (section 1.1).
 
@@ -128,6 +136,7 @@ The planned size is derived in the specification (section 1.1).
 | `scripts/` | The project's own checks, the GDS stream and the layout picture |
 | `tests/` | Bad-input cases of the own checks, the scan shift and reset simulations |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
+| `handoff/` | Small hand-off views of the release layout, generated by `make handoff` |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Run table, run records and pictures |
 
@@ -154,12 +163,18 @@ a bad input, which it must reject.
 
 `make` runs the whole flow to `build/zrop/6_final.gds`, one stage at a time,
 each saving its database; a stage runs again only when the content of its
-inputs changes. `make signoff` runs the whole sign-off on the final layout
-and then the own checks on it (`check-floorplan`, `check-yield`, `check-vt`,
-`check-clock`, `scan-shift`, `reset-x`). `make views` writes the hand-off
-views (GDS, netlists, SPEF and Liberty at SS, TT and FF, SDC by mode, the
-LEF abstract and the pin order) from the final database and reads each back
-in the tool that takes it at chip level, as described in the integration
-notes. `make images` draws the layout picture and the congestion map, and `make model` checks the protocol models
-(about six minutes, outside CI). `build/` holds every result and can be a
-link to a folder elsewhere.
+inputs changes. After detailed routing the ECO runs in two stages, the
+clock step (`6_2_clock.odb`) and the timing step (`6_3_eco.odb`). `make
+views` writes the hand-off views (GDS, netlists, SPEF and Liberty at SS,
+TT and FF, SDC by mode, the LEF abstract and the pin order) from the final
+database and reads each back in the tool that takes it at chip level, as
+described in the integration notes. `make handoff` copies the small views
+into `handoff/` once their read-back passes. `make signoff` builds the
+views, runs the whole sign-off on the final layout, whose rebuilt check
+compares `handoff/` with the views just built, and then the own checks on
+it (`check-floorplan`, `check-yield`, `check-vt`, `check-clock`,
+`scan-shift`, `reset-x`). `make images` draws the layout picture and the
+congestion map, and `make model` checks the protocol models (about six
+minutes, outside CI). `build/` holds every result and can be a link to a
+folder elsewhere. On 8 threads a whole `make signoff` took 193 minutes in
+run 026, most of it in detailed routing, the two ECO steps and sign-off.
