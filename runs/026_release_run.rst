@@ -75,10 +75,11 @@ signoff``, gave ``SIGNOFF PASS zrop: 30 passed; not applicable: frozen,
 antenna, levels, faults``. A ``signoff run --record`` was started beside
 them in a second checkout of commit 0613d1b on the same build folder. The
 system stopped it for memory while three sign-off runs shared the machine,
-and a second start with four cores had not finished when this record was
-written. ``runs/signoff.csv`` therefore holds the figures that ``--record``
-wrote on run 025's layout, which is byte for byte this one, and the record
-check of this run found them within its bars.
+and a second start with four cores, set to be the first process that the
+system would stop, was stopped for memory as well. No ``--record`` run
+finished on this layout. ``runs/signoff.csv`` holds the figures that
+``--record`` wrote on run 025's layout, which is byte for byte this one,
+and the record check of this run found them within its bars.
 
 4 Own checks and views
 ======================
