@@ -234,7 +234,12 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-floorplan: $(BUILD)/4_place.odb
+# The placed database, or CHECK_DB where the command line or the
+# environment gives one. scripts/checks.mk defaults CHECK_DB to the final
+# database, so its origin tells the two apart.
+FLOORPLAN_DB := $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(BUILD)/4_place.odb)
+
+check-floorplan: $(FLOORPLAN_DB)
 	$(call run,check_floorplan,CHECK_DB=$< START_DB=$(BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@grep -E "^(PASS|FAIL|NOTE)" $(LOGS)/check_floorplan.log
 
@@ -247,6 +252,23 @@ check-floorplan-case: $(BUILD)/4_place.odb
 	@grep -q "^FAIL  macro_rules .*in the notch" $(LOGS)/check_floorplan_case.log || \
 	  { echo "check_floorplan failed for another reason, see $(LOGS)/check_floorplan_case.log"; exit 1; }
 	@echo "check_floorplan rejects a macro in the notch"
+
+# The chain trace must fail on a stitched database where a flop of one chain
+# shifts from a flop of another.
+.PHONY: check-floorplan-chain-case
+check-floorplan-chain-case: $(BUILD)/5_2_stitch.odb
+	@mkdir -p $(LOGS) $(CHECK_CASES)
+	@INPUT_DB=$< OUTPUT_DB=$(CHECK_CASES)/broken_scan_chain.odb $(OPENROAD) tests/cases/broken_scan_chain.tcl \
+	    > $(LOGS)/check_floorplan_chain_case.log 2>&1 || \
+	  { tail -20 $(LOGS)/check_floorplan_chain_case.log; echo "case broken_scan_chain was not built"; exit 1; }
+	@grep "^case:" $(LOGS)/check_floorplan_chain_case.log
+	@if CHECK_DB=$(CHECK_CASES)/broken_scan_chain.odb START_DB=$(BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    >> $(LOGS)/check_floorplan_chain_case.log 2>&1; then \
+	  echo "check_floorplan passed a broken scan chain"; exit 1; fi
+	@grep "^FAIL" $(LOGS)/check_floorplan_chain_case.log
+	@grep -qE "^FAIL  scan_chains .*first: scan_out\[3\] traced back to scan_in\[5\]$$" $(LOGS)/check_floorplan_chain_case.log || \
+	  { echo "check_floorplan failed for another reason, see $(LOGS)/check_floorplan_chain_case.log"; exit 1; }
+	@echo "check_floorplan rejects a flop shifting from another chain"
 
 ci-flow: $(BUILD)/4_place.odb
 	$(call run,flow_checks,CHECK_DB=$< SDC_FILE=$(FUNC_SDC) $(OPENROAD) flow/flow_checks.tcl)
@@ -277,6 +299,7 @@ ci:
 	$(MAKE) check-floorplan-case
 	$(MAKE) check-yield check-yield-case check-vt check-vt-case CHECK_DB=$(BUILD)/4_place.odb
 	$(MAKE) stitch
+	$(MAKE) check-floorplan-chain-case
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-case
 

@@ -19,7 +19,26 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ============================================================================
 # Scan enable is high in shift, which selects the scan input of every flop
 # and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+proc scan_enable_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      lappend loads {*}[scan_enable_loads [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
+    } elseif {![string match ICG* $master]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+# The enable is held at 1 on the scan flops and on the macros' write gates,
+# not at the port. OpenSTA passes no rising clock edge through the kit's
+# clock gates when their SE or ENA is held at 1, so the registers behind
+# them would be left unclocked. Left free at the gates, SE gets a gating
+# check against the port's input delay below.
+set_case_analysis 1 [scan_enable_loads [get_nets scan_en]]
 
 # ============================================================================
 # Drivers, loads and derates
@@ -40,7 +59,7 @@ foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64} {
 set core [at_mean_arrival clk]
 
 set core_inputs  [get_ports {quad_valid quad_data[*] mask_ready mem_req_credit mem_rsp_valid
-                             mem_rsp_last mem_rsp_data[*] scan_in[*]}]
+                             mem_rsp_last mem_rsp_data[*] scan_in[*] scan_en}]
 set core_outputs [get_ports {quad_ready mask_valid mask_data[*] mem_req_valid mem_req_op[*]
                              mem_req_tile[*] mem_req_last mem_req_data[*] mem_rsp_credit
                              scan_out[*]}]

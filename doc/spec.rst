@@ -644,7 +644,10 @@ Mode       ``clk``                   ``reg_clk``                         ``scan_
                                      one tester clock
 =========  ========================  ==================================  ============
 
-``scan_en`` is held by case analysis in each mode.
+``scan_en`` is held by case analysis in each mode. In ``shift`` it is held
+at the scan flops and the macro write gates and left free at the clock
+gates, where a held test enable would stop OpenSTA from passing the clock.
+The gates' test enable is then timed against the port's input delay.
 
 8.2 Uncertainty and corners
 ---------------------------

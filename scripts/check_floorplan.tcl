@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl  Floorplan and scan rules on the placed database
+# check_floorplan.tcl  Floorplan and scan rules, placed or final database
 # ============================================================================
 
 set flow_dir [file normalize [file dirname [info script]]/../flow]
@@ -295,6 +295,10 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set routed_nets   0
+set decoder       [odb::dbWireDecoder]
+set layer_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -306,9 +310,25 @@ foreach net [$block getNets] {
       }
     }
   }
+
+  # Routed wire is held in the net's dbWire, not in special wires. Only the
+  # opcodes that start a path or pass a via change the layer, so only those
+  # are read; the final database decodes in about ten seconds.
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $layer_opcodes && [[$decoder getLayer] getRoutingLevel] > 7} {
+      lappend high_shapes [$net getName]
+      break
+    }
+  }
 }
 result routing_layers [expr {$top_level <= 7 && [llength $high_shapes] == 0}] \
-  "flow range $signal_layers, [llength $high_shapes] signal shapes above M7"
+  "flow range $signal_layers, $routed_nets routed nets, [llength $high_shapes] signal shapes above M7 [lrange $high_shapes 0 3]"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -335,13 +355,13 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 
-set scan_flops 0
+set scan_insts  {}
 set plain_flops {}
-set loose {}
+set loose       {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
-    incr scan_flops
+    lappend scan_insts $inst
     if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
       lappend loose [$inst getName]
     }
@@ -349,11 +369,128 @@ foreach inst [$block getInsts] {
     lappend plain_flops [$inst getName]
   }
 }
+set scan_flops [llength $scan_insts]
 result scan_flops [expr {$scan_flops > 0 && [llength $plain_flops] == 0 && [llength $loose] == 0}] \
   "$scan_flops scan flops, [llength $plain_flops] without scan, [llength $loose] off scan_en"
 
-if {[$block findNet scan_tie_lo] ne "NULL"} {
-  puts "NOTE  scan_chains            not stitched yet, scan inputs are tied low"
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Before stitching every scan input hangs on scan_tie_lo. A database where
+# the net is left with only some of them is partly stitched and fails.
+set tie_net [$block findNet scan_tie_lo]
+if {$tie_net ne "NULL"} {
+  set tied 0
+  foreach iterm [$tie_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr tied
+    }
+  }
+  if {$tied == $scan_flops} {
+    note scan_chains "not stitched yet, scan inputs are tied low"
+  } else {
+    result scan_chains 0 "partly stitched, $tied of $scan_flops scan inputs on scan_tie_lo"
+  }
+} else {
+  # Each chain is traced back from its scan_out port: from a flop's QN to
+  # its SI, from the lockup latch's Q to its D, and through the buffers,
+  # hold buffers and inverters that repair and the ECO put on the path. QN
+  # also feeds logic, so the trace runs against the shift direction.
+  set chain_count 16
+  set problems {}
+  set lengths  {}
+  set broken   0
+  set chain_of [dict create]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend problems "no net on scan_out\[$chain\]"
+      lappend lengths 0
+      incr broken
+      continue
+    }
+    set net     [$port getNet]
+    set visited [dict create]
+    set flops   0
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        set start [lindex [$net getBTerms] 0]
+        set end [expr {$start eq "" ? "undriven net [$net getName]" : [$start getName]}]
+        break
+      }
+      set inst [$driver getInst]
+      if {[dict exists $visited $inst]} {
+        set end "a loop at [$inst getName]"
+        break
+      }
+      dict set visited $inst 1
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        incr flops
+        dict lappend chain_of $inst $chain
+        set input SI
+      } elseif {[string match DLL* $master]} {
+        set input D
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set input A
+      } else {
+        set end "[$inst getName] ($master)"
+        break
+      }
+      set net [[$inst findITerm $input] getNet]
+      if {$net eq "NULL"} {
+        set end "open $input of [$inst getName]"
+        break
+      }
+    }
+    lappend lengths $flops
+    if {$end ne "scan_in\[$chain\]"} {
+      lappend problems "scan_out\[$chain\] traced back to $end"
+      incr broken
+    }
+  }
+
+  # Port count
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_out\[*\]} [$bterm getName]]} {
+      incr ports
+    }
+  }
+  if {$ports != $chain_count} {
+    lappend problems "$ports scan_out ports for $chain_count chains"
+  }
+
+  # Balance
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  if {$longest - $shortest > 1} {
+    lappend problems "chain [lsearch $lengths $shortest] of $shortest flops"
+  }
+
+  # One chain a flop
+  set single 0
+  foreach inst $scan_insts {
+    if {![dict exists $chain_of $inst]} {
+      lappend problems "[$inst getName] on no chain"
+    } elseif {[llength [dict get $chain_of $inst]] > 1} {
+      lappend problems "[$inst getName] on chains [join [dict get $chain_of $inst] { and }]"
+    } else {
+      incr single
+    }
+  }
+
+  set detail "$ports chains, $broken broken, $shortest to $longest flops, $single of $scan_flops scan flops on exactly one chain"
+  if {[llength $problems] > 0} {
+    append detail ", first: [lindex $problems 0]"
+  }
+  result scan_chains [expr {[llength $problems] == 0}] $detail
 }
 
 if {$failures > 0} {

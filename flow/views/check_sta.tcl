@@ -106,75 +106,34 @@ check_setup -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
 verdict [expr {[string trim $setup_report] eq ""}] "SDC of $mode has no clock conflict, loop or broken generated clock"
 
-# Instances named in a verbose check_setup report
+# Instances and ports named in a verbose check_setup report. A warning
+# whose objects can't be read counts as one unnamed object.
 proc listed_instances {options} {
   sta::redirect_string_begin
   check_setup -verbose {*}$options
   set report [sta::redirect_string_end]
   set found {}
+  set warnings 0
   foreach line [split $report \n] {
-    if {[regexp {^\s+(\S+)/[A-Za-z0-9_]+$} $line -> instance]} {
-      dict set found $instance 1
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      regexp {^(.*)/[^/]+$} $name -> name
+      dict set found $name 1
+    } elseif {[regexp {^Warning} $line]} {
+      incr warnings
     }
+  }
+  if {$warnings && ![dict size $found]} {
+    dict set found "(unnamed in: [string trim $report])" 1
   }
   return $found
 }
 
-# Whether a register's clock comes through a clock gate, traced back through
-# the tree's buffers and inverters.
-set gated_nets {}
-proc literal {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc behind_gate {instance} {
-  global gated_nets
-  set pin [get_pins -quiet [literal $instance]/CLK]
-  for {set level 0} {$level < 40 && [llength $pin]} {incr level} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || $net eq "NULL"} {
-      return 0
-    }
-    set net_name [get_full_name $net]
-    if {[dict exists $gated_nets $net_name]} {
-      return [dict get $gated_nets $net_name]
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {![llength $driver]} {
-      dict set gated_nets $net_name 0
-      return 0
-    }
-    set cell [get_cells -of_objects [lindex $driver 0]]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} {
-      dict set gated_nets $net_name 1
-      return 1
-    }
-    set pin [get_pins -quiet [literal [get_full_name $cell]]/A]
-  }
-  return 0
-}
-
-# In shift every clock gate has its test enable held at 1, and OpenSTA then
-# passes no rising edge through the kit's gates, so the gated registers
-# launch and capture nothing, and the scan inputs they feed have no path.
-# Sign-off times them. In shift the unconstrained endpoints are
-# therefore counted, not judged, and every register must still have a
-# clock.
 set unclocked     [listed_instances -no_clock]
 set unconstrained [listed_instances -unconstrained_endpoints]
-set gated 0
-dict for {instance flag} $unconstrained {
-  incr gated [behind_gate $instance]
-}
-set ungated [expr {[dict size $unconstrained] - $gated}]
-if {$mode eq "func"} {
-  verdict [expr {[dict size $unclocked] == 0 && [dict size $unconstrained] == 0}] \
-    "SDC of func leaves no register unclocked and no endpoint unconstrained"
-} else {
-  verdict [expr {[dict size $unclocked] == 0}] "SDC of $mode leaves no register unclocked"
-  puts "NOTE  $mode: unconstrained endpoints on $gated registers behind held-open gates and $ungated others, untimed in OpenSTA"
-}
+verdict [expr {[dict size $unclocked] == 0}] \
+  "SDC of $mode leaves [dict size $unclocked] registers unclocked [lrange [dict keys $unclocked] 0 2]"
+verdict [expr {[dict size $unconstrained] == 0}] \
+  "SDC of $mode leaves [dict size $unconstrained] instances with unconstrained endpoints [lrange [dict keys $unconstrained] 0 2]"
 
 puts [format "timing of %s at %s: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
