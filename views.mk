@@ -19,9 +19,10 @@ COMPONENTS    = $(shell grep -m1 '^COMPONENTS' $(BUILD)/6_final.def | cut -d' ' 
 
 VIEW_SPEF     := $(patsubst %,$(VIEW_DIR)/zrop_%.spef,$(VIEW_CORNERS))
 VIEW_LIBERTY  := $(patsubst %,$(VIEW_DIR)/zrop_%.lib,$(VIEW_CORNERS))
+VIEW_EARLY_LIBERTY := $(patsubst %,$(VIEW_DIR)/zrop_%_early.lib,$(VIEW_CORNERS))
 VIEW_SDC      := $(patsubst %,$(VIEW_DIR)/zrop_%.sdc,$(VIEW_MODES))
 VIEW_NETLIST  := $(VIEW_DIR)/zrop.v $(VIEW_DIR)/zrop_pg.v
-VIEW_FILES    := $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC) $(VIEW_NETLIST) \
+VIEW_FILES    := $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_EARLY_LIBERTY) $(VIEW_SDC) $(VIEW_NETLIST) \
                  $(VIEW_DIR)/zrop.lef $(VIEW_DIR)/zrop.gds $(VIEW_DIR)/zrop_pins.txt
 VIEW_READBACK := $(VIEW_CHECKS)/lef.pass $(VIEW_CHECKS)/gds.pass $(VIEW_CHECKS)/pins.pass \
                  $(patsubst %,$(VIEW_CHECKS)/sta_%.pass,$(VIEW_MODES)) \
@@ -29,7 +30,7 @@ VIEW_READBACK := $(VIEW_CHECKS)/lef.pass $(VIEW_CHECKS)/gds.pass $(VIEW_CHECKS)/
 
 # Small views committed in handoff/ and compared by sign-off's rebuilt check
 HANDOFF_DIR   := handoff
-HANDOFF_FILES := zrop.lef $(notdir $(VIEW_LIBERTY) $(VIEW_SDC)) zrop_pins.txt
+HANDOFF_FILES := zrop.lef $(notdir $(VIEW_LIBERTY) $(VIEW_EARLY_LIBERTY) $(VIEW_SDC)) zrop_pins.txt
 
 .PHONY: pin-order handoff
 
@@ -61,9 +62,13 @@ $(VIEW_NETLIST) &: flow/views/netlist.tcl flow/libs.tcl $(FINAL_DB)
 	@mkdir -p $(VIEW_DIR)
 	$(call run,view_netlist,$(VIEW_ENV) $(VIEW_TOOL) flow/views/netlist.tcl)
 
-# One corner a session, see liberty.tcl
-$(VIEW_DIR)/zrop_%.lib: flow/views/liberty.tcl flow/libs.tcl $(FUNC_SDC) $(VIEW_DIR)/zrop_%.spef $(FINAL_DB)
-	$(call run,view_liberty_$*,$(VIEW_ENV) VIEW_CORNER=$* FUNC_SDC=$(FUNC_SDC) $(VIEW_TOOL) flow/views/liberty.tcl)
+# One corner a session, timed on the views' netlist and parasitics. Each
+# session writes the late model and then the early one.
+$(VIEW_LIBERTY): $(VIEW_DIR)/zrop_%.lib: flow/views/liberty.tcl flow/libs.tcl $(PIN_ORDER) $(VIEW_NETLIST) $(VIEW_DIR)/zrop_%.spef
+	$(call run,view_liberty_$*,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* PIN_ORDER=$(PIN_ORDER) $(VIEW_STA) flow/views/liberty.tcl)
+
+$(VIEW_EARLY_LIBERTY): $(VIEW_DIR)/zrop_%_early.lib: $(VIEW_DIR)/zrop_%.lib
+	@test -f $@
 
 $(VIEW_DIR)/zrop_%.sdc: flow/views/sdc.tcl flow/libs.tcl constraints/%.sdc $(VIEW_SPEF) $(FINAL_DB)
 	$(call run,view_sdc_$*,$(VIEW_ENV) VIEW_MODE=$* MODE_SDC=constraints/$*.sdc $(VIEW_TOOL) flow/views/sdc.tcl)
@@ -111,14 +116,16 @@ $(VIEW_CHECKS)/pins.pass: flow/views/pin_replay.tcl flow/pins.tcl $(VIEW_DIR)/zr
 	@rm -f $@.committed $@.routed
 	@mv $@.new $@
 
-$(VIEW_CHECKS)/sta_%.pass: flow/views/check_sta.tcl $(VIEW_DIR)/zrop_%.sdc $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_LIBERTY)
+$(VIEW_CHECKS)/sta_%.pass: flow/views/check_sta.tcl $(VIEW_DIR)/zrop_%.sdc $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_EARLY_LIBERTY)
 	@mkdir -p $(@D)
 	$(call run,check_sta_$*,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=SS VIEW_MODE=$* SIGNAL_PINS=$(SIGNAL_PINS) \
 	  COMPONENTS=$(COMPONENTS) $(VIEW_STA) flow/views/check_sta.tcl)
 	@grep -E "^(PASS|FAIL|NOTE)|^timing of" $(LOGS)/check_sta_$*.log > $@
 
-# The model against the routed block at each corner
-$(VIEW_CHECKS)/model_%.tsv: flow/views/model_check.tcl $(VIEW_DIR)/zrop_%.lib $(VIEW_NETLIST) $(VIEW_DIR)/zrop_%.spef
+# The late and early models against the routed block at each corner, every
+# signal port bit
+$(VIEW_CHECKS)/model_%.tsv: flow/views/model_check.tcl flow/libs.tcl $(PIN_ORDER) $(VIEW_DIR)/zrop_%.lib \
+                            $(VIEW_DIR)/zrop_%_early.lib $(VIEW_NETLIST) $(VIEW_DIR)/zrop_%.spef
 	@mkdir -p $(@D)
 	$(call run,model_check_$*,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* PIN_ORDER=$(PIN_ORDER) \
 	  MODEL_TABLE=$@ $(VIEW_STA) flow/views/model_check.tcl)

@@ -9,7 +9,9 @@ ZROP design review
 The table lists the faults that were found in the plan by working concrete
 cases through it step by step, with the fix made for each and the run that
 covers it. Rows R11 to R15 came from later work on the same plan, and R15
-is a change of architecture. No requirement was eased.
+is a change of architecture. Rows R16 to R18 came from the layout of release
+1.0, and rows R19 to R25 from reading the views and records of release 1.1.
+No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,88 @@ is a change of architecture. No requirement was eased.
        register-port reset alone, and a core reset alone carries out an
        unfinished access once after it, so neither reset repeats an access.
      - Bench run ``test=reset_sweep``
+   * - R16
+     - Leaf drivers were sized on placement parasitics. The routed leaf
+       wires came out longer, and 7 of 14,430 clock pins saw a 71.8 ps edge
+       at TT against the limit of 60 ps.
+     - High
+     - The routed ECO starts with a clock step that extracts the routed
+       wires, times every leaf at TT and splits each leaf driver over 50 ps
+       in two by location, with the same master and no added stage.
+     - Runs 024 and 026, sign-off clocks check, own clock check
+   * - R17
+     - The ECO's detailed route stopped on pins without an access point
+       (DRT-1231) on nets it had not touched. A kept wire that ends on a
+       gcell line inside a pin of its own net leaves the routing worker
+       beside that line without access to the pin.
+     - Medium
+     - The ECO opens every net with such a wire before it routes. The
+       retry on DRT-1231 stays as a guard and logs pin, net and reason.
+     - Runs 024 to 026, each ECO route in one attempt
+   * - R18
+     - The hand-off views were built but not committed, so a chip could
+       not take them from the repository, and nothing compared them with
+       the layout they came from.
+     - Medium
+     - The small views are committed in ``handoff/``, and sign-off's
+       rebuilt check compares each with the one built from the layout.
+     - Run 026, sign-off rebuilt check
+   * - R19
+     - The timing model was written without the block's derates. A top
+       derates the model's delay arcs but not its setup and hold arcs, so
+       the model's setup and hold times came out up to 33 ps and 22 ps
+       short at SS.
+     - High
+     - The model is written from the routed block's own paths with the
+       block's derates inside, and the top sets no derate on the block's
+       instance.
+     - Model check on every port bit, run 027
+   * - R20
+     - The model gave one clock-to-output arc for each output, from its
+       longest path, so an output's earliest change came up to 256 ps later
+       in the model than in the block, which hides hold misses at the top.
+     - High
+     - Each output carries a late and an early clock-to-output arc.
+     - Model check on every port bit, run 027
+   * - R21
+     - The model check compared bit 0 of 16 ports, so a bus bit with
+       another path was never compared.
+     - Medium
+     - The model check compares every signal port bit at each corner and
+       fails on any optimistic figure or on pessimism over 20 ps.
+     - Model check, failing on the model of release 1.1 (run 027)
+   * - R22
+     - In ``shift`` every clock gate's test enable was held at 1. OpenSTA
+       then disables the kit gate's unconditional rising arc, so 10,460
+       instances behind the gates had unconstrained endpoints in OpenSTA,
+       while sign-off, which reads the gates differently, timed them.
+     - High
+     - ``shift`` holds ``scan_en`` at 1 on the scan flops and the macro
+       write gates and leaves it free at the clock gates, where it is
+       timed against the port's input delay. The OpenSTA read-back fails
+       on any unconstrained endpoint.
+     - OpenSTA read-back, failing on the SDC of release 1.1 (run 027)
+   * - R23
+     - The flow's own timing of ``shift`` might have had the same blind
+       spot, so that its hold repair never saw the scan paths behind the
+       gates.
+     - Medium
+     - None needed. The flow leaves ``scan_en`` free, so every register is
+       clocked there and its only unconstrained endpoints are the 14,845
+       scan enable pins. The worst ``shift`` hold path (6.3 ps at FF) is
+       timed by the flow and by sign-off alike.
+     - Flow timing of release 1.1, run 027
+   * - R24
+     - The floorplan check read the stitched scan inputs as tied low and
+       printed a note, so no check traced the chains on the final
+       database.
+     - Low
+     - The check traces the 16 chains from ``scan_out`` to ``scan_in`` on a
+       stitched database and fails on a broken or uneven chain.
+     - Floorplan check on the final database, failing on a broken chain
+   * - R25
+     - ``signoff run --record`` on the release 1.1 layout was stopped for
+       memory, run beside two other sign-off runs.
+     - Low
+     - The record run is made alone on the release layout.
+     - Run 027

@@ -156,6 +156,18 @@ committed = "handoff/zrop_FF.lib"
 built     = "build/zrop/views/zrop_FF.lib"
 
 [[rebuilt]]
+committed = "handoff/zrop_SS_early.lib"
+built     = "build/zrop/views/zrop_SS_early.lib"
+
+[[rebuilt]]
+committed = "handoff/zrop_TT_early.lib"
+built     = "build/zrop/views/zrop_TT_early.lib"
+
+[[rebuilt]]
+committed = "handoff/zrop_FF_early.lib"
+built     = "build/zrop/views/zrop_FF_early.lib"
+
+[[rebuilt]]
 committed = "handoff/zrop_func.sdc"
 built     = "build/zrop/views/zrop_func.sdc"
 

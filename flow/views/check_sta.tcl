@@ -23,8 +23,8 @@ foreach lib [concat [cell_libs $corner {LVT RVT}] $macro_libs] {
   read_liberty $lib
 }
 
-foreach model_corner {SS TT FF} {
-  read_liberty $view_dir/zrop_$model_corner.lib
+foreach model {SS TT FF SS_early TT_early FF_early} {
+  read_liberty $view_dir/zrop_$model.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -51,16 +51,16 @@ verdict [expr {[llength [get_ports *]] == $::env(SIGNAL_PINS)}] \
 # ----------------------------------------------------------------------------
 # Every port of the netlist must be a pin of each model, and the supplies
 # must be supply pins only.
-foreach model_corner {SS TT FF} {
+foreach model {SS TT FF SS_early TT_early FF_early} {
   set missing 0
   foreach port [get_ports *] {
-    if {![llength [get_lib_pins -quiet zrop_$model_corner/zrop/[get_full_name $port]]]} {
+    if {![llength [get_lib_pins -quiet zrop_$model/zrop/[get_full_name $port]]]} {
       incr missing
     }
   }
-  set supplies [llength [get_lib_pins -quiet [list zrop_$model_corner/zrop/VDD zrop_$model_corner/zrop/VSS]]]
+  set supplies [llength [get_lib_pins -quiet [list zrop_$model/zrop/VDD zrop_$model/zrop/VSS]]]
   verdict [expr {$missing == 0 && $supplies == 0}] \
-    "model zrop_$model_corner has every port ($missing missing) and VDD and VSS as supply pins only"
+    "model zrop_$model has every port ($missing missing) and VDD and VSS as supply pins only"
 }
 
 read_spef $view_dir/zrop_$corner.spef
