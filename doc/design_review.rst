@@ -212,15 +212,17 @@ No requirement was eased.
        short at SS.
      - High
      - The model is written from the routed block's own paths with the
-       block's derates inside, and the top sets no derate on the block's
-       instance.
+       block's derates inside, and the top sets a derate of 1.0 on the
+       block's instance.
      - Model check on every port bit, run 027
    * - R20
      - The model gave one clock-to-output arc for each output, from its
        longest path, so an output's earliest change came up to 256 ps later
        in the model than in the block, which hides hold misses at the top.
      - High
-     - Each output carries a late and an early clock-to-output arc.
+     - Each corner has a late and an early model, read with ``-max`` and
+       ``-min``, whose clock-to-output arcs give each output's latest and
+       earliest change.
      - Model check on every port bit, run 027
    * - R21
      - The model check compared bit 0 of 16 ports, so a bus bit with
@@ -232,7 +234,7 @@ No requirement was eased.
    * - R22
      - In ``shift`` every clock gate's test enable was held at 1. OpenSTA
        then disables the kit gate's unconditional rising arc, so 10,460
-       instances behind the gates had unconstrained endpoints in OpenSTA,
+       instances and ports had unconstrained endpoints in OpenSTA,
        while sign-off, which reads the gates differently, timed them.
      - High
      - ``shift`` holds ``scan_en`` at 1 on the scan flops and the macro

@@ -14,11 +14,12 @@ render backend. Its outline is an L whose notch in the upper right holds the
 color backend's blend block. The port-level behaviour is given in ZROP
 interface, and the design in ZROP specification.
 
-Every figure in these notes was measured on the routed layout of run 026,
-the release run of 1.1 (``make signoff`` from a clean checkout of commit
-d39e73f, which also builds the views and runs the project's own checks).
-The layout passed its sign-off checks, and the known weaknesses that
-remain are listed in section 12.
+Every figure in these notes was measured on the routed layout of run 027,
+the release run of 1.2 (``make signoff`` from a clean checkout, which also
+builds the views and runs the project's own checks). That layout is byte
+for byte the one of run 026, the release run of 1.1, so a figure that
+names run 026 holds for both. The layout passed its sign-off checks, and
+the known weaknesses that remain are listed in section 12.
 
 The main data of the block are given below.
 
@@ -117,20 +118,20 @@ is needed in ``shift``, where both pins are driven by one tester clock at
 The top balances its clocks to the mean arrival at the block's port
 registers. The latencies below are those of run 026 with the sign-off
 derates and parasitics, measured from the clock pin as the mean of early and
-late arrival. Sign-off drives the pin through a BUFx4. The timing model and
-the views check take an ideal edge (0 ps transition) at the pin, and the
-model's clock tree paths give the earliest and latest register.
+late arrival. Sign-off drives the pin through a BUFx4. The model's clock
+tree paths give the earliest and latest register at a 10 ps edge, with the
+block's derates (0.95 early, 1.05 late).
 
 =======  ======  ======================  ====================  =========================
 Clock    Corner  Mean, port registers,   Mean, all registers,  Model clock tree path,
                  BUFx4 (ps)              ideal edge (ps)       min to max (ps)
 =======  ======  ======================  ====================  =========================
-clk      SS      248.4                   238.9                 194.7 to 274.4
-clk      TT      187.4                   181.3                 147.4 to 208.6
-clk      FF      153.7                   149.3                 121.0 to 173.8
-reg_clk  SS      259.9                   250.2                 243.0 to 256.2
-reg_clk  TT      190.2                   184.2                 179.0 to 188.9
-reg_clk  FF      149.9                   145.3                 141.4 to 149.2
+clk      SS      248.4                   238.9                 187.6 to 291.1
+clk      TT      187.4                   181.3                 142.6 to 221.8
+clk      FF      153.7                   149.3                 117.3 to 185.0
+reg_clk  SS      259.9                   250.2                 233.6 to 272.0
+reg_clk  TT      190.2                   184.2                 172.5 to 201.1
+reg_clk  FF      149.9                   145.3                 136.7 to 159.2
 =======  ======  ======================  ====================  =========================
 
 Insertion, skew and port skew meet their limits at every corner, and the
@@ -205,15 +206,14 @@ Resets                 ``rst_n``, ``reg_rst_n``                    none         
 
 The crossings between ``reg_clk`` and ``clk`` inside the block are bounded to
 1000 ps with no hold check. In ``shift`` every port has 4000 ps against a
-10 ns clock on both pins.
+10 ns clock on both pins, and ``scan_en`` has 4000 ps against ``clk``.
 
-The reference pins of run 026's hand-off SDC are listed below.
+The reference pins of run 027's hand-off SDC are listed below.
 
 =======  ===========  ======================================================
 Mode     Clock        Reference pin
 =======  ===========  ======================================================
-func     ``clk``      ``u_plane_fitter/written[20]$_SDFF_PP0_/CLK``
-shift    ``clk``      ``u_tile_ctrl/sv_job[1]$_DFF_P_/CLK``
+both     ``clk``      ``u_plane_fitter/written[20]$_SDFF_PP0_/CLK``
 both     ``reg_clk``  ``u_reg_port/reg_rdata[24]$_DFFE_PP_/CLK``
 =======  ===========  ======================================================
 
@@ -299,8 +299,9 @@ GDS                 ``zrop.gds``               none              KLayout
 Netlist             ``zrop.v``, ``zrop_pg.v``  none              OpenSTA
 Parasitics          ``zrop_SS.spef`` and       SS, TT, FF        OpenSTA
                     TT, FF
-Timing model        ``zrop_SS.lib`` and        SS, TT, FF        OpenSTA
-                    TT, FF
+Timing model        ``zrop_SS.lib``,           SS, TT, FF        OpenSTA
+                    ``zrop_SS_early.lib``
+                    and TT, FF
 Constraints         ``zrop_func.sdc``,         ``func``,         OpenSTA
                     ``zrop_shift.sdc``         ``shift``
 LEF abstract        ``zrop.lef``               none              OpenROAD
@@ -309,28 +310,28 @@ Pin order           ``zrop_pins.txt``          none              compared with t
 ==================  =========================  ================  ==========================
 
 The small views are also committed in the folder ``handoff/`` (ZROP small
-hand-off views). These are the LEF abstract, the Liberty models at SS, TT
-and FF, the SDC of ``func`` and of ``shift`` and the pin order. Sign-off's
-rebuilt check compares each committed file with the one just built. The
-LEF, SDC and pin order files must match word by word, and a Liberty figure
-may differ from the built one by 1%, or by 0.5 ps in a timing table. The
-GDS, the netlists and the SPEF files are not committed and stay built by
-``make views``. Their sha256 sums in run 026 are listed below.
+hand-off views). These are the LEF abstract, the late and early Liberty
+models at SS, TT and FF, the SDC of ``func`` and of ``shift`` and the pin
+order. Sign-off's rebuilt check compares each committed file with the one
+just built. The LEF, SDC and pin order files must match word by word, and
+a Liberty figure may differ from the built one by 1%, or by 0.5 ps in a
+timing table. The GDS, the netlists and the SPEF files are not committed
+and stay built by ``make views``. Their sha256 sums in run 027 are listed below.
 
 ==================  ================================================================
 File                sha256
 ==================  ================================================================
-``zrop.gds``        7f90cffb399d00d9bae2e53bb77c6ce24ca26b79f09d9c4b0bbbe52a5cbf0108
+``zrop.gds``        8c6c67213cd3eb5ac590c564a40bb6dbaf2dbb4ed818459941960a050e9a474f
 ``zrop.v``          5d106e53fd55c06e4c558599ba6224aab47a1b0ed629eab8cfc7f7f0202d7909
 ``zrop_pg.v``       70d01ccaa1831d61f9c779017e3ed9497b3767cec59c118165fd1b2f4af44d99
-``zrop_SS.spef``    a3e49b01a05ce33031d75461fee3ec44d54c3491320a7bbf14b636ba7eb7c235
-``zrop_TT.spef``    a3e49b01a05ce33031d75461fee3ec44d54c3491320a7bbf14b636ba7eb7c235
-``zrop_FF.spef``    a3e49b01a05ce33031d75461fee3ec44d54c3491320a7bbf14b636ba7eb7c235
+``zrop_SS.spef``    f2e0c943133e0a11a4ae801be2e8821a51ee2c6ca6ef186756ec92fad06556d2
+``zrop_TT.spef``    f2e0c943133e0a11a4ae801be2e8821a51ee2c6ca6ef186756ec92fad06556d2
+``zrop_FF.spef``    f2e0c943133e0a11a4ae801be2e8821a51ee2c6ca6ef186756ec92fad06556d2
 ==================  ================================================================
 
 The GDS and the SPEF files carry the time they were written, in the
 GDS library and cell headers and in the SPEF ``*DATE`` line, so a rebuild
-of the same layout gives other sums. Against run 025, whose layout run 026
+of the same layout gives other sums. Against run 026, whose layout run 027
 repeats, the GDS differed only in those header dates, the SPEF only in its
 ``*DATE`` line, and the netlists not at all. The three SPEF files are one
 extraction, as described below, so their sums are equal.
@@ -345,26 +346,27 @@ SS matches sign-off's extraction of run 026 net for net (97,915 nets, each
 with the same total capacitance).
 
 Each timing model is written in its own session with one corner loaded,
-from the ``func`` constraints without their driving cells, because the
-model would otherwise count the clock pin's driver into every arc. VDD and
-VSS are supply pins of the model. The hand-off SDC is written with all
-three corners loaded, so that its reference registers serve every corner.
-Its times are in ps and its loads in fF, as in the kit's Liberty, and the
-top must prefix the reference pins with the block's instance name.
+from the routed block's own paths, as described in section 11. The
+hand-off SDC is written with all three corners loaded, so that its
+reference registers serve every corner. Its times are in ps and its loads
+in fF, as in the kit's Liberty, and the top must prefix the reference pins
+with the block's instance name.
 
-In ``shift`` the read-back finds unconstrained endpoints on 10,448
-registers, 10,378 of them clocked through a clock gate. Every gate's test
-enable is held at 1 in that mode, and OpenSTA then passes no rising edge
-through the kit's gates, so those registers and the scan inputs they feed
-are untimed there. Sign-off times them and found no unconstrained endpoint
-in ``shift`` in run 026, so the top must time ``shift`` the same way or on
-sign-off's results.
+In ``shift`` the hand-off SDC holds ``scan_en`` at 1 on the pins of the
+scan flops and of the macro write gates, each listed, and not at the port.
+The kit's clock gates pass no rising clock edge in OpenSTA while their test
+enable is held at 1, because a held enable disables the gate's
+unconditional rising arc. The test enable of each gate is therefore left
+free and is timed against the port's input delay, so a top reading this
+SDC in OpenSTA times every register of the block. Its figures differ from
+sign-off's by at most 2.8 ps of hold slack, since one reference register
+serves all three corners where sign-off takes the nearest one at each.
 
 The abstract is a CLASS BLOCK macro of the box's size. Its signal pins are
 drawn from the pin order and checked against the database, and its
 obstructions cover the L on M1 to M9 except the reserved M7 openings.
 
-The read-back of run 026 gave the following results.
+The read-back of run 027 gave the following results.
 
 ==================  ==========================================================
 View                Result
@@ -374,102 +376,157 @@ GDS                 one top cell, 786,457 instances equal to the DEF's
                     metal, via and pin layers of the kit's map present
 Netlist             both link, 95,513 and 786,457 instances, 1,274 ports
 Parasitics          every driver with a load annotated
-Constraints         ``func`` leaves no register unclocked and no endpoint
-                    unconstrained, and gives setup +8.0 ps and hold
+Constraints         both modes leave no register unclocked and no endpoint
+                    unconstrained. ``func`` gives setup +8.0 ps and hold
                     +32.1 ps at SS, where sign-off gave +8.0 ps and
-                    +32.1 ps. ``shift`` leaves no register unclocked and
-                    gives setup +655.6 ps and hold +19.0 ps at SS on the
-                    registers it times
-Timing model        every port present at each corner, VDD and VSS as
-                    supply pins only
+                    +32.1 ps, and ``shift`` setup +655.6 ps and hold
+                    +17.7 ps, where sign-off gave +655.2 ps and +14.9 ps
+Timing model        every port present in each of the six models, VDD and
+                    VSS as supply pins only, and the model check passed at
+                    each corner (section 11)
 LEF abstract        size, every pin and both supplies equal to the layout,
                     the L covered on each layer, all 1,092 reserved tracks
                     open, placed as an instance
 Pin order           the routed block's pins equal the committed pin order,
                     and the pins drawn from it on the floorplan database of
-                    run 026 equal that database's 1,274 pins in layer,
+                    run 027 equal that database's 1,274 pins in layer,
                     shape and status
 ==================  ==========================================================
 
 11 Timing model against the routed block
 ========================================
 
-The model was timed against the routed netlist and its parasitics at each
-corner, with the same clocks, loads and sign-off derates on both, ideal
-input edges and no external delay. Inputs give the setup and hold time at
-the port, and outputs the latest and earliest clock-to-output. A negative
-difference means the model is optimistic. None of these paths passes a
-fakeram macro, so none of the figures rests on the typical-only views.
+11.1 Reading the model
+----------------------
 
-==================  ==========  ================  ================  ================
-Port                Figure      SS (ps)           TT (ps)           FF (ps)
-==================  ==========  ================  ================  ================
-``quad_valid``      setup       166.4 / 197.8     115.2 / 138.6     88.4 / 107.3
-``quad_valid``      hold        111.2 / 131.9     83.5 / 99.2       69.6 / 82.4
-``mask_ready``      setup       206.4 / 239.2     142.1 / 166.2     108.4 / 127.6
-``mask_ready``      hold        99.7 / 121.0      89.3 / 104.7      82.0 / 94.2
-``mem_rsp_valid``   setup       -53.5 / -35.9     -60.3 / -47.3     -60.5 / -50.2
-``mem_rsp_valid``   hold        104.5 / 123.3     95.6 / 109.3      88.5 / 99.4
-``reg_req``         setup       -42.4 / -22.0     -44.8 / -30.2     -40.3 / -29.0
-``reg_req``         hold        174.9 / 191.9     134.9 / 147.1     108.8 / 118.3
-``quad_ready``      latest      711.3 / 705.6     554.3 / 550.5     466.7 / 464.0
-``quad_ready``      earliest    633.2 / 429.3     490.9 / 312.9     410.8 / 247.6
-``mask_valid``      latest      820.9 / 801.7     632.5 / 620.4     523.5 / 515.2
-``mask_valid``      earliest    731.2 / 475.1     557.9 / 336.1     457.6 / 256.6
-``mem_req_data``    latest      461.0 / 442.6     330.7 / 319.1     257.0 / 249.1
-``mem_req_data``    earliest    411.7 / 373.0     296.9 / 270.9     231.8 / 213.3
-``reg_ack``         latest      510.7 / 492.2     358.0 / 346.5     270.8 / 263.2
-``reg_ack``         earliest    455.7 / 393.0     322.1 / 281.0     244.8 / 215.5
-==================  ==========  ================  ================  ================
+Each corner has a late model, ``zrop_SS.lib``, and an early model,
+``zrop_SS_early.lib`` (likewise TT and FF). Both are written from the
+routed netlist and its parasitics with the block's sign-off derates already
+in every figure: 0.95 early and 1.05 late on cells and nets, and 0.90 and
+1.10 on the fakeram macros. The two files carry the same setup and hold
+arcs and differ in their clock-to-output arcs, which give the latest change
+of each output in the late model and the earliest in the early one. Two
+files are needed because OpenSTA gives parallel arcs of one library the
+same delay. A top reads them one corner a session, after the kit's cells,
+and sets a derate of 1.0 on the block's instance so that its own derates
+are not applied a second time.
 
-Each cell gives the model and then the routed block, and the bit shown of a
-bus is bit 0. The check also compares ``quad_data``, ``mem_req_credit``,
-``mem_rsp_data``, ``reg_wdata``, ``mask_data``, ``mem_req_valid``,
-``mem_rsp_credit`` and ``reg_rdata``. The differences over all 16 ports are
-summed up below.
+::
 
-=========================  ==============  ==============  ==============
-Figure                     SS (ps)         TT (ps)         FF (ps)
-=========================  ==============  ==============  ==============
-Setup time, ``clk`` ports  -18 to -33      -13 to -24      -10 to -19
-Hold time, ``clk`` ports   -19 to -22      -14 to -16      -11 to -13
-Setup and hold, reg port   -17 to -20      -12 to -15      -10 to -11
-Latest clock-to-output     +6 to +20       +4 to +12       +3 to +8
-Earliest clock-to-output   +34 to +256     +22 to +222     +16 to +201
-=========================  ==============  ==============  ==============
+    read_liberty <kit cell libraries of the corner>
+    read_liberty <fakeram libraries>
+    read_liberty -max zrop_SS.lib
+    read_liberty -min zrop_SS_early.lib
+    read_verilog top.v
+    link_design top
+    set_timing_derate -early 0.95 -cell_delay -net_delay
+    set_timing_derate -late  1.05 -cell_delay -net_delay
+    set_timing_derate -early 1.0 -cell_delay -cell_check [get_cells u_zrop]
+    set_timing_derate -late  1.0 -cell_delay -cell_check [get_cells u_zrop]
 
-The setup and hold times of the model are short by about 5% of the clock
-and data path delays behind them, the size of the sign-off derates, which
-the top applies to the model's delay arcs but not to its constraint arcs.
-The register port falls short as much as the ``clk`` ports, since its delay
-chain gives ``reg_clk`` a latency as long as that of ``clk``. The model also
-carries a single clock-to-output arc for each output, that of its longest
-path, so a top that times hold against the model sees outputs change up to
-256 ps later than they do. The top must therefore time hold at the block's
-outputs on the routed netlist and its parasitics, and leave 35 ps of setup
-margin and 25 ps of hold margin at the block's inputs when it uses the
-model.
+Without the instance derate the model is pessimistic by about 5% of the
+paths behind it, up to 43 ps at SS. Every corner loaded in one session
+with ``-min`` and ``-max`` per corner stopped OpenSTA 3.1.0 with a crash, so
+the corners are timed in sessions of their own.
+
+11.2 Arcs and conditions
+------------------------
+
+Each input has a setup and a hold arc against the clock whose registers
+capture it: the ``reg_*`` ports on ``reg_clk``, the others on ``clk``.
+``scan_en`` is characterised free, so one model serves ``func`` and
+``shift``, and has arcs to both clocks. ``scan_in[0]`` relates to
+``reg_clk`` only, because chain 0 starts with the ``reg_clk`` flops.
+``rst_n`` and ``reg_rst_n`` reach synchronizer inputs and carry setup and
+hold arcs, and the top keeps the block's bound of 1000 ps without a hold
+check for them (section 6). ``reg_addr[1:0]`` and ``reg_wdata[31:4]`` have
+no load inside the block and no arcs.
+
+Constraint arcs are tables over the clock pin's ramp and the data pin's
+ramp, 5 to 80 ps each, and clock-to-output arcs are tables over the clock
+pin's ramp and the output load, 1 to 40 fF. Every figure is rounded
+towards the pessimistic side to 0.01 ps. Input pins carry their pin and
+port wire capacitance. The clock tree path arcs give the earliest and
+latest register clock pin at a 10 ps clock ramp. OpenSTA uses them in its
+latency reports only, not in path timing, so no latency is counted twice.
+
+11.3 Model against the block
+----------------------------
+
+The model check (``make views``) times every signal port bit at each
+corner twice, on a wrapper around the model read as above and on the
+routed netlist with its parasitics, with the same clocks, loads and
+derates, ideal drivers and no external delay. It compares setup and hold
+times and the latest and earliest clock-to-output at two points of the
+tables (clock ramp, data ramp and load of 10 ps, 10 ps and 5 fF, and of
+40 ps, 40 ps and 20 fF) and fails on any optimistic figure or on pessimism
+over 20 ps. Figures between table points are interpolated and are not
+compared. The table below sums up run 027 by interface at the first point,
+with the model and then the routed block for the worst bit of each group.
+The worst bit is the longest setup, hold or latest clock-to-output, or the
+earliest change.
+
+================  ===========  =======  =====  ======================  =================  =================  =================
+Interface         Clock        Figure   Bits   Worst bit at SS         SS (ps)            TT (ps)            FF (ps)
+================  ===========  =======  =====  ======================  =================  =================  =================
+mask output       ``clk``      setup    1      ``mask_ready``          240.02 / 240.01    167.28 / 167.27    128.71 / 128.71
+mask output       ``clk``      hold     1      ``mask_ready``          120.44 / 120.43    104.07 / 104.07    93.84 / 93.84
+mask output       ``clk``      late     41     ``mask_valid``          804.66 / 804.65    623.24 / 623.23    517.75 / 517.74
+mask output       ``clk``      early    41     ``mask_data[4]``        392.78 / 392.79    285.17 / 285.17    223.85 / 223.86
+memory request    ``clk``      setup    1      ``mem_req_credit``      -43.11 / -43.12    -54.93 / -54.94    -54.89 / -54.90
+memory request    ``clk``      hold     1      ``mem_req_credit``      141.20 / 141.20    123.66 / 123.65    113.30 / 113.30
+memory request    ``clk``      late     282    ``mem_req_valid``       615.54 / 615.53    453.83 / 453.82    362.58 / 362.57
+memory request    ``clk``      early    282    ``mem_req_data[24]``    363.70 / 363.71    264.47 / 264.48    208.03 / 208.04
+memory response   ``clk``      setup    258    ``mem_rsp_data[71]``    10.99 / 10.98      -12.69 / -12.70    -25.15 / -25.15
+memory response   ``clk``      hold     258    ``mem_rsp_data[232]``   151.52 / 151.52    126.45 / 126.44    113.99 / 113.98
+memory response   ``clk``      late     1      ``mem_rsp_credit``      601.48 / 601.47    445.86 / 445.85    358.91 / 358.91
+memory response   ``clk``      early    1      ``mem_rsp_credit``      361.52 / 361.53    264.05 / 264.06    208.35 / 208.36
+quad input        ``clk``      setup    577    ``quad_valid``          198.58 / 198.58    139.74 / 139.73    108.46 / 108.46
+quad input        ``clk``      hold     577    ``quad_data[564]``      146.65 / 146.65    126.20 / 126.20    114.31 / 114.31
+quad input        ``clk``      late     1      ``quad_ready``          708.56 / 708.55    553.34 / 553.34    466.56 / 466.56
+quad input        ``clk``      early    1      ``quad_ready``          432.02 / 432.02    315.46 / 315.46    249.85 / 249.86
+register port     ``reg_clk``  setup    12     ``reg_req``             -21.23 / -21.24    -29.08 / -29.09    -27.88 / -27.89
+register port     ``reg_clk``  hold     12     ``reg_req``             191.75 / 191.75    146.62 / 146.61    117.78 / 117.77
+register port     ``reg_clk``  late     33     ``reg_ack``             495.21 / 495.21    349.18 / 349.17    265.86 / 265.85
+register port     ``reg_clk``  early    33     ``reg_rdata[28]``       369.46 / 369.46    264.91 / 264.91    203.94 / 203.94
+resets            ``reg_clk``  setup    1      ``reg_rst_n``           -173.21 / -173.21  -132.95 / -132.96  -106.46 / -106.47
+resets            ``reg_clk``  hold     1      ``reg_rst_n``           249.51 / 249.51    186.58 / 186.57    148.76 / 148.76
+resets            ``clk``      setup    1      ``rst_n``               -145.27 / -145.28  -115.20 / -115.20  -98.53 / -98.54
+resets            ``clk``      hold     1      ``rst_n``               218.12 / 218.11    169.15 / 169.14    138.86 / 138.86
+scan              ``clk``      setup    16     ``scan_en``             2100.02 / 2100.01  1680.56 / 1680.55  1429.37 / 1429.37
+scan              ``clk``      hold     16     ``scan_en``             236.31 / 236.31    181.30 / 181.29    152.81 / 152.80
+scan              ``reg_clk``  setup    2      ``scan_en``             136.10 / 136.09    103.87 / 103.86    87.89 / 87.88
+scan              ``reg_clk``  hold     2      ``scan_in[0]``          202.41 / 202.40    154.53 / 154.52    126.41 / 126.40
+scan              ``clk``      late     16     ``scan_out[2]``         678.59 / 678.58    498.32 / 498.32    394.85 / 394.84
+scan              ``clk``      early    16     ``scan_out[10]``        420.06 / 420.06    307.20 / 307.21    242.80 / 242.81
+================  ===========  =======  =====  ======================  =================  =================  =================
+
+Over all 1,272 bits, both points and all three corners the model lies 0.00
+to 0.01 ps on the pessimistic side of the block. The model of release 1.1
+fails the same check at SS (run 027): its setup times were up to 33.6 ps
+and its hold times up to 27.4 ps short, and its earliest clock-to-output up
+to 253.4 ps late. The top needs no added margin at the block's pins.
 
 12 Open misses
 ==============
 
-No miss remains open. The sign-off checks of run 026's layout passed, the
-clocks among them, and no row is pending. The clock-pin slew at TT, which
-was open in release 1.0, now reads 57.4 ps against 60 ps. The goals are
-met: 1,999 test cycles per 1,000 quads against at most 2,000, and a refit
-loop of 35 cycles against at most 40. The known weaknesses are listed below
-with their figures.
+No miss remains open. The sign-off checks of run 027's layout passed, the
+clocks among them, and no row is pending. The goals are met: 1,999 test
+cycles per 1,000 quads against at most 2,000, and a refit loop of 35
+cycles against at most 40. The known weaknesses are listed below with
+their figures.
 
 ================================  =====================================================
-Item                              Figure (run 026)
+Item                              Figure (run 027)
 ================================  =====================================================
 Split clock leaves over 50 ps     57.4 and 51.7 ps at TT (limit 60 ps) on the
                                   copies split from
                                   ``u_tile_buffer/u_row_gate/u_icg_copy11`` and
                                   ``clkbuf_leaf_28``, 16 flops each, because no
                                   free site lies near their sinks
-Model, earliest clock-to-output   up to 256 ps later than the block at SS
-Model, input setup and hold       up to 33 ps and 22 ps short at SS
-``shift`` in OpenSTA              10,448 registers untimed, 10,378 of them behind
-                                  held-open clock gates (section 10)
+Hold at FF                        6.3 ps in ``shift`` from ``scan_in[0]``, against
+                                  10.1 ps in the ECO's own timing
+Model between table points        interpolated, not compared by the model check
+Hand-off ``shift`` SDC            hold on port paths up to 2.8 ps above sign-off's
+                                  (section 10)
 ================================  =====================================================

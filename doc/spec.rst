@@ -1289,6 +1289,14 @@ Release 1.1 is commit 0613d1b, on the same RTL and outline. Its flow is that
 of commit d39e73f, which adds the clock step and the tap balance of section
 11.3 to the routed ECO, and the commit adds the hand-off views of that flow's
 layout. The layout, the sign-off run and the views are those of run 026,
-``make signoff`` from a clean checkout, which ended in SIGNOFF PASS. The
-project's README gives every figure of the release run, and the integration
-notes give the block's data for chip integration.
+``make signoff`` from a clean checkout, which ended in SIGNOFF PASS.
+
+Release 1.2 is commit 08ff018, on the same RTL, outline and flow, and
+its layout, netlists and parasitics are those of release 1.1 byte for byte.
+It replaces two hand-off views: the timing models, now written from the
+routed block's paths with its derates inside and compared with the block on
+every port bit, and the ``shift`` constraints of section 8.1, under which
+OpenSTA times every register. Its release run is run 027, ``make signoff``
+from a clean checkout, which ended in SIGNOFF PASS. The project's README
+gives every figure of the release run, and the integration notes give the
+block's data for chip integration.

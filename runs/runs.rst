@@ -19,7 +19,7 @@ from 010 on the frozen RTL of commit 1ad1e20, run 010 on the outline of
 215.1 um. Runs 013 to 016 start from the databases of run 011, and run 017
 joins their fixes in one flow from synthesis. From run 017 on, hold at
 global route includes the crossing paths that ``shift`` times, and runs
-020 to 023 and 026 are ``make signoff`` from clean checkouts.
+020 to 023, 026 and 027 are ``make signoff`` from clean checkouts.
 
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area    Record
@@ -73,14 +73,18 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 026    detailed route    7.9       .         17.1, -8.1   .         0       26,730  Release run of 1.1
 026    clock ECO         -0.2      .         27.2, 1.8    .         0       .       Release run of 1.1
 026    timing ECO        8.0       .         29.6, 2.6    .         0       .       Release run of 1.1
+027    detailed route    7.9       .         17.1, -8.1   .         0       26,730  Release run of 1.2
+027    clock ECO         -0.2      .         27.2, 1.8    .         0       .       Release run of 1.2
+027    timing ECO        8.0       .         29.6, 2.6    .         0       .       Release run of 1.2
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 
-Run 022 is the release run of 1.0 and run 026 that of 1.1. Runs 024 and
+Run 022 is the release run of 1.0, run 026 that of 1.1 and run 027,
+which repeats run 026's layout byte for byte, that of 1.2. Runs 024 and
 025 start from the routed database of run 022, and from run 024 on the
 ECO runs as a clock step and a timing step. The figures of the whole
 sign-off runs are in runs/signoff.csv, written by ``signoff run
 signoff/zrop.toml --record`` (first in run 011, last on the layout of run
-026).
+027).
 
 The commits that the records of runs 017 to 019 name (98ffe36 for run 017,
 c8c9973 for run 018, aeefca2 for run 019) were not kept: the repository

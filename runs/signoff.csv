@@ -13,5 +13,5 @@ zrop,period_ns,1
 zrop,power_mw,83.7369
 zrop,setup_slack_ns,0.008021
 zrop,synth_cells,86607
-zrop,timed_endpoints,62633
+zrop,timed_endpoints,63049
 zrop,wire_length_um,863831

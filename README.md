@@ -8,52 +8,58 @@ tiles move to the backend's depth cache over a credit-based memory port. The
 block is one flat level, `zrop`, on ASAP7 at 1.0 GHz, with 13 fakeram macros
 and an L-shaped outline around the color backend's blend block.
 
-![Routed layout of release 1.1, run 026](runs/026_final_layout.png)
+![Routed layout of release 1.2, run 027](runs/027_final_layout.png)
 
-The picture is the routed and filled layout of release 1.1, run 026
-(commit d39e73f's flow): cell density in blue, macros in gray, the notch
-hatched, pins in red.
+The picture is the routed and filled layout of release 1.2, run 027 (the
+flow of release 1.1, byte for byte the same layout): cell density in blue,
+macros in gray, the notch hatched, pins in red.
 
 ## Status
 
-**Release 1.1 is commit 0613d1b (tag v1.1), and it is signed off**: `make
-signoff` from a clean checkout with an empty build folder ended in SIGNOFF
-PASS for `zrop`, with `signoff/pending` empty, and every own check passed.
-The RTL is frozen at commit 1ad1e20 (LANES = 8), and the outline of 279.7 x
-215.1 um was derived from its scan netlist. Release 1.0 (commit fc873ff,
-tag v1.0, run 022) stays buildable and missed only the clock-pin slew.
+**Release 1.2 is commit 08ff018 (tag v1.2), and it is signed off**:
+`make signoff` from a clean checkout with an empty build folder ended in
+SIGNOFF PASS for `zrop`, with `signoff/pending` empty, and every own check
+passed. The RTL is frozen at commit 1ad1e20 (LANES = 8), and the outline
+of 279.7 x 215.1 um was derived from its scan netlist. Release 1.1 (commit
+0613d1b, tag v1.1, run 026) and release 1.0 (commit fc873ff, tag v1.0, run
+022) stay named and buildable.
 
-The release run is run 026, recorded in `runs/026_release_run.rst`. It
-started from a clean checkout of commit d39e73f, whose flow is that of
-release 1.1, and the checkout moved on to commit 0613d1b during detailed
-routing. That commit adds only the committed views and the sign-off figures
-of run 025, files that no flow stage reads. The flow took 121 minutes and
-the views, sign-off and own checks about 75 more, on a machine shared with
-other runs. Sign-off gave SIGNOFF PASS with 30 checks passed: the lock
-check compared the project with the specification's lock, the rebuilt
-check found the seven committed views equal to those just built, and the
-record check found the figures of `runs/signoff.csv` within its bars.
-`signoff run --release` on the same layout also gave SIGNOFF PASS. The
-layout is byte for byte that of run 025 (`runs/025_tap_balance.rst`),
-whose figures `runs/signoff.csv` holds.
+Release 1.2 keeps the layout of release 1.1 and corrects two hand-off
+views. The timing model is now written from the routed block's own paths,
+a late and an early Liberty file per corner with the block's derates
+inside, and the model check compares every one of the 1,272 signal port
+bits with the routed block at SS, TT and FF: the model lies 0.00 to 0.01
+ps on the pessimistic side, where release 1.1's model was up to 33.6 ps
+short in setup, 27.4 ps in hold and 253.4 ps late in its earliest
+clock-to-output. The `shift` constraints hold `scan_en` at the scan flops
+and macro write gates instead of at the port, because OpenSTA passes no
+rising edge through the kit's clock gates while their test enable is held;
+OpenSTA now times every register in both modes, and its read-back fails on
+any unconstrained endpoint. The floorplan check traces the 16 scan chains
+on the final database.
 
-Release 1.1 closes the clock-pin slew at its cause. The ECO now has a
-clock step: it extracts the routed database, times it at TT, and splits
-every leaf driver whose clock pins see over 50 ps in two by location, at
-the depth of the other leaves. Its timing step then sizes up the taps of
-the latest sinks until the skew at SS is under 76 ps, and repairs as
-before. The ECO also opens every kept net whose wire ends on a gcell line
-inside one of its own pins, where the detailed router stopped with DRT-1231
-in runs 023 and 024. Both ECO routes of the release run ended in one
-attempt. The small hand-off views are committed in `handoff/` and compared
-by sign-off's rebuilt check.
+The release run is run 027, recorded in `runs/027_release_run.rst`. It
+started from a clean checkout of commit e7cdca7 (the flow of release 1.1)
+beside the specification's lock, and the checkout moved on to commit
+08ff018 during the ECO; that commit adds only views, constraints of
+`shift` and checks that no flow stage reads. The flow took 106 minutes
+and rebuilt release 1.1's layout byte for byte (the GDS and SPEF differ
+only in their date records). The views and read-back took 11 minutes,
+sign-off 46 and the own checks 8. Sign-off gave SIGNOFF PASS with 30
+checks passed: the lock check compared the project with the
+specification's lock, the rebuilt check found the ten committed views
+equal to those just built, and the record check found the figures of
+`runs/signoff.csv` within its bars. `signoff run --release` on the same
+layout, run beside it, also gave SIGNOFF PASS, and `signoff run --record`
+then ran alone on that layout and wrote `runs/signoff.csv`.
 
 Closed: function (bench, coverage, mutants, equivalence, gate simulation,
 four-state reset, scan shift), size and goals, floorplan, power grid and IR
 drop, the DRC deck, lvs, the routed rule check, setup and hold in both
 modes at every corner, slew and capacitance, clock-pin slew, insertion,
-skew and port skew, the trunk layers and the yield rules, and the hand-off
-views.
+skew and port skew, the trunk layers and the yield rules, the hand-off
+views, the timing model on every port bit and the OpenSTA timing of both
+modes under the hand-off SDC.
 
 Open: nothing is pending.
 
@@ -65,17 +71,22 @@ Known weaknesses, not failures of a check:
   The margin to the 60 ps limit is 2.6 ps, below the 55 ps that was aimed
   at. A second split of such a half, or letting legalization move a few
   neighbours, would lower it.
-- Hold margin at FF is 6.3 ps (10.0 ps in release 1.0), on scan-input
-  paths whose routed wire reads slower than the ECO's hold repair assumed.
-- The timing model carries one clock-to-output arc per output, that of the
-  longest path, so its earliest clock-to-output is up to 256 ps later than
-  the block's at SS; the integration notes ask the top to time hold at the
-  outputs on the routed netlist.
+- Hold margin at FF is 6.3 ps (10.0 ps in release 1.0), in `shift` on
+  the path from `scan_in[0]` to the SI of `u_reg_port/reg_rdata[18]`. The
+  flow times that path (its constraints leave `scan_en` free, so no
+  register is hidden from it), and the ECO's hold repair read every
+  endpoint at 10.1 ps or more on its own parasitics; why the path reads
+  3.8 ps less after the reroute was not traced.
+- The timing model is exact at its table points only. Between them
+  figures are interpolated and not compared, and clock ramps other than
+  10 ps are derived from the shift measured at one data ramp and load
+  (checked at 40 ps, where it matched to 0.01 ps).
+- The hand-off `shift` SDC names one reference register for all three
+  corners, so its hold slack on port paths reads up to 2.8 ps more than
+  sign-off's, which takes the register nearest the mean at each corner.
 - The ECO's detailed route keeps a retry that opens the net of a pin named
   by DRT-1231 and starts again, at most three times; it was not needed in
-  runs 024 to 026.
-- The floorplan check reads the stitched database's scan inputs as tied
-  low (a note, `scan_chains`), since it looks for the tie net by name.
+  runs 024 to 027.
 - Six-line duplicates remain (listed by the `duplicates` tool) between the
   verdict procedures of the LEF and STA read-back scripts, the trunk query
   of `clock_route.tcl` and its bad case, the pin query of the abstract and
@@ -83,7 +94,7 @@ Known weaknesses, not failures of a check:
   leaf-slew query of `leaf_slew.tcl` and the clock structure script.
 
 The targets against the release run are given below. Every figure is from
-run 026 unless the row says otherwise.
+run 027 unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -96,7 +107,7 @@ run 026 unless the row says otherwise.
 | Die area | 60,170 um2 | 60,163 um2 | whole sign-off |
 | Protocol models | no error or deadlock | pass | make model, commit 24b3f94 |
 | Four-state reset simulation | no control output unknown after reset | pass | make reset-x |
-| Scan chains | 16, within one flop | 16 of 901 to 902 flops, shift passes on the routed netlist | make scan-shift |
+| Scan chains | 16, within one flop | 16 of 901 to 902 flops, every scan flop on one chain, shift passes on the routed netlist | check-floorplan, make scan-shift |
 | Structure, crossings, equivalence, gate simulation | pass | pass on the routed netlist | whole sign-off |
 | Setup WNS at SS, after the tree and repair | 0 | +2.3 ps | flow log |
 | Global route overflow, without `-allow_congestion` | 0 | 0 | flow log |
@@ -118,7 +129,9 @@ run 026 unless the row says otherwise.
 | SLVT share | 25% | 0% | check-vt |
 | Yield rules | padding kept, reserved M7 tracks empty | pass | check-yield |
 | Static IR drop, VDD and VSS | 3% | 1.51%, 1.21% | whole sign-off |
-| Hand-off views | each read back, committed ones rebuilt equal | all pass, rebuilt 7 of 7 | make views, whole sign-off |
+| Hand-off views | each read back, committed ones rebuilt equal | all pass, rebuilt 10 of 10 | make views, whole sign-off |
+| Timing model against the routed block, 1,272 port bits | never optimistic, at most 20 ps pessimistic | 0.00 to 0.01 ps pessimistic at SS, TT and FF | make views (model check) |
+| Hand-off SDC in OpenSTA, func and shift | every register timed, no unconstrained endpoint | 0 and 0 in both modes | make views (read-back) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS | whole sign-off, `--release` |
 
 The planned size is derived in the specification (section 1.1).
@@ -158,17 +171,19 @@ the four-state reset simulation in Icarus, the flow through placement with
 its gates (constraints that match nothing, unconstrained endpoints, illegal
 placement, unconnected supplies), `signoff run --early` on the placed
 database, the floorplan, yield-rule and Vt checks, the clock tree and scan
-stitching, and the scan shift simulation. Each own check also runs once on
+stitching, the floorplan check's chain trace on a broken chain, and the
+scan shift simulation. Each own check also runs once on
 a bad input, which it must reject.
 
 `make` runs the whole flow to `build/zrop/6_final.gds`, one stage at a time,
 each saving its database; a stage runs again only when the content of its
 inputs changes. After detailed routing the ECO runs in two stages, the
 clock step (`6_2_clock.odb`) and the timing step (`6_3_eco.odb`). `make
-views` writes the hand-off views (GDS, netlists, SPEF and Liberty at SS,
-TT and FF, SDC by mode, the LEF abstract and the pin order) from the final
-database and reads each back in the tool that takes it at chip level, as
-described in the integration notes. `make handoff` copies the small views
+views` writes the hand-off views (GDS, netlists, SPEF, late and early
+Liberty at SS, TT and FF, SDC by mode, the LEF abstract and the pin order)
+from the final database, reads each back in the tool that takes it at chip
+level and compares the timing models with the routed block on every port
+bit, as described in the integration notes. `make handoff` copies the small views
 into `handoff/` once their read-back passes. `make signoff` builds the
 views, runs the whole sign-off on the final layout, whose rebuilt check
 compares `handoff/` with the views just built, and then the own checks on
@@ -176,5 +191,5 @@ it (`check-floorplan`, `check-yield`, `check-vt`, `check-clock`,
 `scan-shift`, `reset-x`). `make images` draws the layout picture and the
 congestion map, and `make model` checks the protocol models (about six
 minutes, outside CI). `build/` holds every result and can be a link to a
-folder elsewhere. On 8 threads a whole `make signoff` took 193 minutes in
-run 026, most of it in detailed routing, the two ECO steps and sign-off.
+folder elsewhere. On 8 threads a whole `make signoff` took 171 minutes in
+run 027, most of it in detailed routing, the two ECO steps and sign-off.
