@@ -88,10 +88,13 @@ Known weaknesses, not failures of a check:
   by DRT-1231 and starts again, at most three times; it was not needed in
   runs 024 to 027.
 - Six-line duplicates remain (listed by the `duplicates` tool) between the
-  verdict procedures of the LEF and STA read-back scripts, the trunk query
-  of `clock_route.tcl` and its bad case, the pin query of the abstract and
-  pin-order scripts, the filler step of the route and ECO stages, and the
-  leaf-slew query of `leaf_slew.tcl` and the clock structure script.
+  verdict procedures of the LEF, STA and model read-back scripts, the pin
+  order reading of the model generator and the model check, the trunk
+  query of `clock_route.tcl` and its bad case, the pin query of the
+  abstract and pin-order scripts, the filler step of the route and ECO
+  stages, and the leaf-slew query of `leaf_slew.tcl` and the clock
+  structure script. The two added in release 1.2 were left in place so
+  that the scripts stay those of the release run.
 
 The targets against the release run are given below. Every figure is from
 run 027 unless the row says otherwise.
