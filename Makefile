@@ -2,8 +2,13 @@
 # Makefile  ZROP flow stages, checks and CI
 # ============================================================================
 
+# The grade names the sign-off configuration, the settings file in
+# flow/grades and the build folder: zrop (1.0 GHz) or zrop_1100 (1.1 GHz).
+GRADE     ?= zrop
+include flow/grades/$(GRADE).mk
+
 DESIGN    := zrop
-BUILD     := build/$(DESIGN)
+BUILD     := build/$(GRADE)
 STAMPS    := $(BUILD)/stamps
 LOGS      := $(BUILD)/logs
 REPORTS   := $(BUILD)/reports
@@ -55,14 +60,16 @@ HOLD_MARGIN_PS ?= 10
 OPENROAD  := openroad -no_init -threads $(THREADS) -exit
 YOSYS     := yosys
 KLAYOUT   := klayout
-SIGNOFF   := signoff run signoff/$(DESIGN).toml
+SIGNOFF   := signoff run signoff/$(GRADE).toml
 PYTHON    ?= python3
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/func.sdc
-PERIOD_PS := 1000
 
 export TECH_DIR
+export CORE_PERIOD_PS := $(PERIOD_PS)
+export CELL_VTS
+export SLVT_STAGES
 export TMPDIR := /tmp
 
 include scripts/checks.mk
@@ -83,9 +90,11 @@ include views.mk
 # of an input changes and not when only its date does.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(2)"; echo "$(GRADE_STAMP)"; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
+
+GRADE_STAMP := period $(PERIOD_PS) vts $(CELL_VTS) slvt $(SLVT_STAGES)
 
 # A stage runs with its log in $(LOGS) and its run time in times.txt.
 define run

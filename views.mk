@@ -28,8 +28,8 @@ VIEW_READBACK := $(VIEW_CHECKS)/lef.pass $(VIEW_CHECKS)/gds.pass $(VIEW_CHECKS)/
                  $(patsubst %,$(VIEW_CHECKS)/sta_%.pass,$(VIEW_MODES)) \
                  $(patsubst %,$(VIEW_CHECKS)/model_%.tsv,$(VIEW_CORNERS))
 
-# Small views committed in handoff/ and compared by sign-off's rebuilt check
-HANDOFF_DIR   := handoff
+# Small views committed in the grade's hand-off folder and compared by
+# sign-off's rebuilt check
 HANDOFF_FILES := zrop.lef $(notdir $(VIEW_LIBERTY) $(VIEW_EARLY_LIBERTY) $(VIEW_SDC)) zrop_pins.txt
 
 .PHONY: pin-order handoff

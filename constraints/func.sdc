@@ -4,10 +4,20 @@
 
 source /opt/signoff/sdc.tcl
 
+# Core period of the grade in ps: 1000, or 909 in the 1.1 GHz grade. The
+# make targets and both sign-off configurations set it.
+set core_period $::env(CORE_PERIOD_PS)
+
+# Port budget as a share of the core period, rounded up to a whole ps
+proc core_share {percent} {
+  global core_period
+  return [expr {($percent * $core_period + 99) / 100}]
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
-create_clock -name clk     -period 1000 [get_ports clk]
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -39,30 +49,30 @@ foreach macro {fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64} {
 set core [at_mean_arrival clk]
 
 # Quad input
-set_input_delay  {*}$core -max 450 [get_ports {quad_valid quad_data[*]}]
+set_input_delay  {*}$core -max [core_share 45] [get_ports {quad_valid quad_data[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {quad_valid quad_data[*]}]
-set_output_delay {*}$core -max 450 [get_ports quad_ready]
+set_output_delay {*}$core -max [core_share 45] [get_ports quad_ready]
 set_output_delay {*}$core -min 0   [get_ports quad_ready]
 
 # Pass masks
-set_input_delay  {*}$core -max 400 [get_ports mask_ready]
+set_input_delay  {*}$core -max [core_share 40] [get_ports mask_ready]
 set_input_delay  {*}$core -min 0   [get_ports mask_ready]
-set_output_delay {*}$core -max 400 [get_ports {mask_valid mask_data[*]}]
+set_output_delay {*}$core -max [core_share 40] [get_ports {mask_valid mask_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {mask_valid mask_data[*]}]
 
 # Memory requests and responses
 set mem_inputs  [get_ports {mem_req_credit mem_rsp_valid mem_rsp_last mem_rsp_data[*]}]
 set mem_outputs [get_ports {mem_req_valid mem_req_op[*] mem_req_tile[*] mem_req_last
                             mem_req_data[*] mem_rsp_credit}]
-set_input_delay  {*}$core -max 550 $mem_inputs
+set_input_delay  {*}$core -max [core_share 55] $mem_inputs
 set_input_delay  {*}$core -min 0   $mem_inputs
-set_output_delay {*}$core -max 550 $mem_outputs
+set_output_delay {*}$core -max [core_share 55] $mem_outputs
 set_output_delay {*}$core -min 0   $mem_outputs
 
 # Scan ports, timed against the core clock
-set_input_delay  {*}$core -max 450 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -max [core_share 45] [get_ports {scan_in[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [core_share 45] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
 # Core reset
@@ -71,7 +81,7 @@ set_input_delay  {*}$core -min 0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters the core reset synchronizer alone, so it
 # is bounded to one core period instead of being timed to an edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ============================================================================
@@ -90,7 +100,7 @@ set_input_delay  {*}$port -min 0 [get_ports reg_rst_n]
 
 # reg_rst_n is asynchronous and enters the register-port reset synchronizer
 # alone, so it is bounded to one core period like rst_n.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # ============================================================================
@@ -102,9 +112,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Each crossing path is bounded to one core period so that held words settle
 # before their level is seen, and its hold check is dropped since the edges
 # have no fixed phase.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Same bound for the done level and the read data returned to the port.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

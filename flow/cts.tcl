@@ -5,7 +5,7 @@
 source [file dirname [info script]]/libs.tcl
 source [file dirname [info script]]/slack.tcl
 
-read_views_corners {LVT RVT}
+read_views_corners $cell_vts
 read_db $::env(INPUT_DB)
 
 proc read_constraints {} {

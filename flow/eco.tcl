@@ -6,7 +6,7 @@ source [file dirname [info script]]/libs.tcl
 source [file dirname [info script]]/slack.tcl
 source [file dirname [info script]]/clock_geometry.tcl
 
-read_views_corners {LVT RVT}
+read_views_corners $cell_vts
 read_db $::env(INPUT_DB)
 
 set ::clock_tree_built 1
@@ -374,7 +374,7 @@ if {$step eq "timing"} {
 if {$step eq "timing"} {
   timed repair_design {repair_design}
   report_corner_slack electrical
-  timed setup {repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 100}
+  setup_repair eco {timed setup {repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 100}}
   report_corner_slack setup
   timed hold {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5}
 }

@@ -24,7 +24,7 @@ set row_height     0.270
 set notch_x [expr {$site_width * round((1.0 - $notch_width) * $die_width / $site_width)}]
 set notch_y [expr {$row_height * round((1.0 - $notch_height) * $die_height / $row_height)}]
 
-read_views SS {LVT RVT}
+read_views SS $cell_vts
 read_verilog $::env(SYNTH_NETLIST)
 link_design zrop
 

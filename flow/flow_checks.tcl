@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/libs.tcl
 
-read_views SS {LVT RVT}
+read_views SS $cell_vts
 read_db $::env(CHECK_DB)
 set failures 0
 

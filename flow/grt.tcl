@@ -5,7 +5,7 @@
 source [file dirname [info script]]/libs.tcl
 source [file dirname [info script]]/slack.tcl
 
-read_views_corners {LVT RVT}
+read_views_corners $cell_vts
 read_db $::env(INPUT_DB)
 
 set ::clock_tree_built 1
@@ -67,8 +67,10 @@ if {$::env(GRT_REPAIR)} {
   # margin, run 017 routed with 548 pins over the slew limit at SS.
   timed repair_design {repair_design -slew_margin 25 -cap_margin 20 -verbose}
   report_corner_slack electrical
-  timed setup {repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_pin_swap -skip_buffer_removal \
-    -repair_tns $::env(GRT_SETUP_TNS) -max_passes 100}
+  setup_repair grt {
+    timed setup {repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_pin_swap -skip_buffer_removal \
+      -repair_tns $::env(GRT_SETUP_TNS) -max_passes 100}
+  }
   report_corner_slack setup
   if {$::env(GRT_HOLD)} {
     timed hold {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20}

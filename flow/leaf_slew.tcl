@@ -7,7 +7,7 @@ source [file dirname [info script]]/libs.tcl
 # The clock-pin slew limit holds at TT, which the ECO session, timed at SS
 # and FF, does not load. This session reads the ECO's extraction at TT and
 # writes one line a leaf driver: name, worst slew in ps, sinks.
-read_views TT {LVT RVT}
+read_views TT $cell_vts
 read_db $::env(LEAF_DB)
 
 set ::clock_tree_built 1

@@ -28,6 +28,10 @@ foreach master $macro_masters {
 set lib_families {AO 211120 .lib.gz  INVBUF 220122 .lib.gz  OA 211120 .lib.gz \
                   SIMPLE 211120 .lib.gz  SEQ 220123 .lib}
 
+# Flavors that the stages read and place, from the grade's settings: LVT
+# and RVT, with SLVT added in the 1.1 GHz grade.
+set cell_vts $::env(CELL_VTS)
+
 proc cell_libs {corner vts} {
   global lib_dir lib_families
   set files {}
@@ -84,8 +88,45 @@ set signal_layers M2-M7
 # DFFHQx4 is the only flop with Q and has no scan twin, so it is barred.
 # Synthesis also leaves scan flops and clock gates to the later stages.
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+if {"SLVT" in $cell_vts} {
+  lappend dont_use_cells *_ASAP7_75t_SL
+}
 set synth_dont_use   [concat $dont_use_cells {SDF* ICG*}]
 set tie_lo_cell    TIELOx1_ASAP7_75t_L
 set tie_hi_cell    TIEHIx1_ASAP7_75t_L
 set tap_cell       TAPCELL_ASAP7_75t_R
 set buffer_cell    BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# SLVT in setup repair
+# ----------------------------------------------------------------------------
+# Where the grade lists the stage in SLVT_STAGES, its setup repair may swap
+# cells to SLVT. The bar is set again after it, so that electrical and hold
+# repair keep to LVT and RVT.
+proc setup_repair {stage script} {
+  set open [expr {"SLVT" in $::cell_vts && $stage in $::env(SLVT_STAGES)}]
+  if {$open} {
+    unset_dont_use *_ASAP7_75t_SL
+  }
+  uplevel 1 $script
+  if {$open} {
+    set_dont_use *_ASAP7_75t_SL
+    report_slvt_share $stage
+  }
+}
+
+proc report_slvt_share {stage} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "slvt %-8s %d of %d cells, %.2f%%" $stage $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/libs.tcl
 source [file dirname [info script]]/slack.tcl
 
-read_views_corners {LVT RVT}
+read_views_corners $cell_vts
 read_db $::env(INPUT_DB)
 
 # Port budgets count from the mean clock arrival, so the SDC is read once
@@ -38,7 +38,7 @@ report_corner_slack tree
 # Repair
 # ----------------------------------------------------------------------------
 repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 0 -max_passes 200
+setup_repair repair {repair_timing -setup -skip_pin_swap -repair_tns 0 -max_passes 200}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 
 detailed_placement

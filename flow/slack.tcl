@@ -20,9 +20,10 @@ proc timed {step script} {
 
 # Hold checks of shift across the clock crossings
 # func drops hold between reg_clk and clk, while shift, with both clocks
-# from one tester clock, checks it on the same edge pair that func's
-# waveforms give (both rise at 0, 4000 is a multiple of 1000). Taking the
-# exception off makes hold repair in func cover shift as well.
+# from one tester clock, checks it on the common edge at 0. func's clocks
+# also both rise at 0, and OpenSTA checks hold between them on that edge
+# where their periods have no common multiple (STA-1010, 909 and 4000 ps).
+# Taking the exception off makes hold repair in func cover shift as well.
 proc time_shift_crossings {} {
   unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -6,7 +6,7 @@ set flow_dir [file normalize [file dirname [info script]]/../flow]
 source $flow_dir/libs.tcl
 source $::env(TECH_DIR)/reserved_tracks.tcl
 
-read_views SS {LVT RVT}
+read_views SS $cell_vts
 read_db $::env(CHECK_DB)
 
 # A case from tests/cases may damage the database in memory first.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 CHECK_DB      ?= $(BUILD)/6_final.odb
-CHECK_DIR     := build/checks
+CHECK_DIR     := $(BUILD)/checks
 CHECK_LOGS    := $(CHECK_DIR)/logs
 CHECK_CASES   := $(CHECK_DIR)/cases
 CHECK_TOOL    := openroad -no_init -threads 2 -exit

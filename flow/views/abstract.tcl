@@ -5,7 +5,7 @@
 source [file dirname [info script]]/../libs.tcl
 source $::env(TECH_DIR)/reserved_tracks.tcl
 
-read_views SS {LVT RVT}
+read_views SS $cell_vts
 read_db $::env(FINAL_DB)
 
 set block [ord::get_db_block]

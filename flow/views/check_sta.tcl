@@ -19,7 +19,7 @@ proc verdict {ok text} {
   }
 }
 
-foreach lib [concat [cell_libs $corner {LVT RVT}] $macro_libs] {
+foreach lib [concat [cell_libs $corner $cell_vts] $macro_libs] {
   read_liberty $lib
 }
 

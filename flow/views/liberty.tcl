@@ -8,7 +8,7 @@ set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 
 sta::suppress_msg 1212
-foreach lib [concat [cell_libs $corner {LVT RVT}] $macro_libs] {
+foreach lib [concat [cell_libs $corner $cell_vts] $macro_libs] {
   read_liberty $lib
 }
 sta::unsuppress_msg 1212
@@ -16,7 +16,7 @@ sta::unsuppress_msg 1212
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-set clocks  {clk 1000 reg_clk 4000}
+set clocks  [list clk $::env(CORE_PERIOD_PS) reg_clk 4000]
 set handle  [open $::env(PIN_ORDER)]
 set inputs  {}
 set outputs {}

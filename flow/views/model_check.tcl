@@ -17,7 +17,7 @@ set late_model   [expr {[info exists ::env(MODEL_LATE)]   ? $::env(MODEL_LATE)  
 set early_model  [expr {[info exists ::env(MODEL_EARLY)]  ? $::env(MODEL_EARLY)  : "$view_dir/zrop_${corner}_early.lib"}]
 set model_derate [expr {[info exists ::env(MODEL_DERATE)] ? $::env(MODEL_DERATE) : 1.0}]
 
-set clocks {clk 1000 reg_clk 4000}
+set clocks [list clk $::env(CORE_PERIOD_PS) reg_clk 4000]
 set limit  20
 
 # Clock ramp, data ramp (ps) and output load (fF), each on a table point.
@@ -36,7 +36,7 @@ set pathless {
 }
 
 sta::suppress_msg 1212
-foreach lib [concat [cell_libs $corner {LVT RVT}] $macro_libs] {
+foreach lib [concat [cell_libs $corner $cell_vts] $macro_libs] {
   read_liberty $lib
 }
 sta::unsuppress_msg 1212

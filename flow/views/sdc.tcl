@@ -20,7 +20,7 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
 define_corners {*}$corners
 suppress_message STA 1212
 foreach corner $corners {
-  foreach lib [concat [cell_libs $corner {LVT RVT}] $macro_libs] {
+  foreach lib [concat [cell_libs $corner $cell_vts] $macro_libs] {
     read_liberty -corner $corner $lib
   }
 }

@@ -3,7 +3,7 @@
 # ============================================================================
 
 SCAN_NETLIST ?= $(BUILD)/5_2_stitch.v
-SCAN_DIR     ?= build/scan
+SCAN_DIR     ?= $(BUILD)/scan
 SCAN_SEED    ?= 1
 SCAN_JOBS    := 4
 SCAN_CASE    := 5
