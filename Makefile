@@ -311,6 +311,15 @@ ci:
 	$(MAKE) check-floorplan-chain-case
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-case
+	$(MAKE) ci-grade
+
+# The 1.1 GHz grade in CI: its lock and design, and its constraints read back
+# by sign-off's early run on the 1.0 GHz placed database, which has the same
+# ports, floorplan and taps. Its own flow runs outside CI.
+.PHONY: ci-grade
+ci-grade: $(BUILD)/4_place.odb
+	signoff run signoff/zrop_1100.toml --only lock,design
+	signoff run signoff/zrop_1100.toml --early $<
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1300,3 +1300,141 @@ OpenSTA times every register. Its release run is run 027, ``make signoff``
 from a clean checkout, which ended in SIGNOFF PASS. The project's README
 gives every figure of the release run, and the integration notes give the
 block's data for chip integration.
+
+13 The 1.1 GHz grade
+====================
+
+13.1 Targets
+------------
+
+The 1.1 GHz grade is the frozen RTL of section 12.5 in the frozen outline of
+section 10.1, with the pin order and the 13 macros of release 1.2. Only the
+core clock and the port budgets that follow it differ from the 1.0 GHz
+grade. Every other target of section 1.1 holds unchanged and is measured
+the same way. The port budgets are the same shares of the core period,
+rounded up to a whole picosecond.
+
+=========================  ==================  ==================
+Target                     1.0 GHz (``zrop``)  1.1 GHz (``zrop_1100``)
+=========================  ==================  ==================
+``clk`` period at SS       1000 ps             909 ps
+Quad input and scan ports  450 ps (45%)        410 ps
+Pass-mask ports            400 ps (40%)        364 ps
+Memory port                550 ps (55%)        500 ps
+Register port              1.6 ns on 4 ns      1.6 ns on 4 ns
+Reset and crossing bound   1000 ps             909 ps
+=========================  ==================  ==================
+
+The grade is a setting of the same flow (``make GRADE=zrop_1100``), with its
+own sign-off configuration, design file, build folder and hand-off views.
+The ``func`` constraints take the core period from the grade, and the
+``shift`` constraints are shared, since scan shift stays at 100 MHz.
+
+13.2 Release 1.2 at 909 ps
+--------------------------
+
+The routed database of release 1.2 (run 027) was timed at 909 ps by
+sign-off's timing check, on its own extraction and with its derates, in
+run 028. Hold is met in both modes at every corner, and the clock checks
+pass. Setup at SS misses as listed below.
+
+=================================  =============  ===========  ==========
+Endpoints at SS in ``func``        Missing        WNS          TNS
+=================================  =============  ===========  ==========
+Registers, gates and macro pins    198 of 30,949  -83.0 ps     -6.063 ns
+Outputs                            1 of 374       -25.8 ps     -0.026 ns
+=================================  =============  ===========  ==========
+
+The same routed database was timed with the project's path-class script on
+sign-off's SS parasitics, and its placed, tree and global-route databases on
+placement parasitics. The table gives the worst routed path of each class,
+and the stage at which the class first misses 909 ps.
+
+=================  ======  ========  ==============================================  ============
+Class              Miss    Worst     Worst routed path                               First miss
+=================  ======  ========  ==============================================  ============
+Lane adders        0       +34.4 ps  ``u_lanes`` stage-one half to a lane sum        never
+Header read and    0       +304 ps   tag macro read to the tile sequencer            never
+tag compare
+FIFO and bank      0       +1.6 ps   read pointer to a FIFO data register            global route
+select                                                                               (-9.4 ps)
+Tile buffer to     4       -9.2 ps   ``w_pending`` to a lane's plane select          global route
+lanes
+Slot and tile      120     -83.0 ps  ``slot_used`` to a slot line's clock-gate       placement
+control                              enable
+Memory port to     22      -77.5 ps  ``beats_one`` to the H1 header state            placement
+header state
+Macro pins         29      -63.7 ps  ``beats_one`` to a header macro address         placement
+Pipe control to    17      -54.2 ps  ``row_select`` to the mask queue                detailed
+mask queue                                                                           route
+Ports              3       -19.9 ps  core reset copy to ``mask_valid``               placement
+Reset fan-out      5       -6.5 ps   core reset copy to the event counters           placement
+=================  ======  ========  ==============================================  ============
+
+The misses lie on control paths of the tile buffer, the memory port and
+the pipe control, with 13 to 24 logic stages each, and not on the wide data
+paths. The lane adders, the header read, the FIFO read and the
+tile-buffer row read (+390 ps from the macro to ``row_q``) keep their
+slack at 909 ps.
+
+13.3 SLVT budget
+----------------
+
+A cell lies on a short path at 909 ps when its output has a negative setup
+slack. In release 1.2 these are 1,558 cells on routed wire (1,434 LVT and
+124 RVT), 994 at placement, 1,863 after the tree and 2,139 at global route
+on placement parasitics. The limit allows 25% of the cells that the Vt
+check counts, about 23,900 in release 1.2, so all cells on short paths
+together would take under 3%.
+
+SLVT is read only by the grade, and it is barred in every step but setup
+repair. Synthesis maps logic to LVT and flops to RVT as in the 1.0 GHz
+grade, and placement repair, the tree, electrical repair and hold repair
+keep to LVT and RVT. Setup repair after the tree, at global route and in
+the routed ECO may swap or size cells to SLVT, where the timer finds that
+it recovers slack. The footprints are equal, so a swap moves no cell.
+Each of these steps prints its SLVT share, and the Vt check judges the
+final database against the 25% limit. A share over 10% at any step is
+taken as a sign that repair is spending SLVT on paths that need a
+structural fix, and the run is stopped and read.
+
+13.4 Clock and hold
+-------------------
+
+The clock structure of section 11.3 is kept with LVT buffers and gates. Its
+insertion (298.9 ps at SS) and skew (71.3 ps) are held to the same absolute
+limits at both grades. Part of each miss of section 13.2 is clock skew
+against the path. A slot line's clock gate is a leaf driver, clocked at its
+tap, so its enable is checked 88 ps ahead of the flop that launches it in
+the worst path. The memory-port paths capture 31 to 70 ps ahead of their
+launch, because the memory-port flops sit on late leaves and the header and
+slot registers on early ones. The grade keeps this skew and recovers the
+paths in their logic, which has 13 to 24 stages. Shifting leaves for useful
+skew is held back as a later step, because it moves the hold of every other
+path through those leaves. An SLVT tree would shorten the insertion but
+widen the spread between SS and FF and add hold buffers, so it is not used.
+Port-register skew is held to 5% of the period, 45.4 ps, against 26.4 ps
+measured.
+
+Hold repair keeps its 10 ps margin at SS and FF. An SLVT cell is faster at
+FF as well, but the swapped cells lie on paths that are long at SS, whose
+hold slack at FF is large, and hold buffers stay LVT and RVT. Release 1.2
+holds 4,989 hold buffers, and the grade is expected to add under 100.
+
+13.5 Placement, tree and macros
+-------------------------------
+
+The grade keeps the floorplan, the macro placement, the pin order, the
+power grid and the clock structure of release 1.2 unchanged, so the chip
+floorplan and the notch do not move. The misses are short control paths
+that sizing and Vt repair can recover, not wires that cross the die, and
+the bus around the notch has over 300 ps of slack. Synthesis maps for the
+909 ps period, and the first placement of the grade reads -3.5 ps of WNS
+at SS on LVT and RVT alone (run 029).
+
+13.6 Power
+----------
+
+The cells' switching power grows with the clock by about 10%, and the SLVT
+cells add leakage. The static drop of release 1.2 (1.51% on VDD, 1.21% on
+VSS) is expected to stay under 2%, against the 3% limit.
