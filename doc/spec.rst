@@ -1365,7 +1365,7 @@ control                              enable
 Memory port to     22      -77.5 ps  ``beats_one`` to the H1 header state            placement
 header state
 Macro pins         29      -63.7 ps  ``beats_one`` to a header macro address         placement
-Pipe control to    17      -54.2 ps  ``row_select`` to the mask queue                detailed
+Pipe control to    17      -54.2 ps  ``row_select`` to the mask queue                global
 mask queue                                                                           route
 Ports              3       -19.9 ps  core reset copy to ``mask_valid``               placement
 Reset fan-out      5       -6.5 ps   core reset copy to the event counters           placement

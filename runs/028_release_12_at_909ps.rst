@@ -65,7 +65,7 @@ Class                           Missing  Worst     First miss
 Slot and tile control           120      -83.0 ps  placement
 Memory port to header state     22       -77.5 ps  placement
 Macro pins (header write)       29       -63.7 ps  placement
-Pipe control to mask queue      17       -54.2 ps  detailed route
+Pipe control to mask queue      17       -54.2 ps  global route
 Ports                           3        -19.9 ps  placement
 Tile buffer to lanes (control)  4        -9.2 ps   global route
 Reset fan-out                   5        -6.5 ps   placement
