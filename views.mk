@@ -40,6 +40,7 @@ views: $(VIEW_FILES) $(VIEW_READBACK)
 
 # The committed copies are taken only from views whose read-back passed.
 handoff: views
+	@mkdir -p $(HANDOFF_DIR)
 	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/
 	@echo "small views copied to $(HANDOFF_DIR), their run goes in $(HANDOFF_DIR)/README.rst"
 

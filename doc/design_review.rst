@@ -11,7 +11,9 @@ cases through it step by step, with the fix made for each and the run that
 covers it. Rows R11 to R15 came from later work on the same plan, and R15
 is a change of architecture. Rows R16 to R18 came from the layout of release
 1.0, and rows R19 to R25 from reading the views and records of release 1.1.
-No requirement was eased.
+Rows R26 to R33 came from a reading of the 1.1 GHz grade's plan
+(specification, section 13) against its limits, before its first full run,
+by a reader who wrote none of the plan. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +268,67 @@ No requirement was eased.
      - Low
      - The record run is made alone on the release layout.
      - Run 027
+   * - R26
+     - Setup repair lifted the bar on every SLVT cell, so the SLVT copies
+       of the sizes barred in both grades (``*x1p*``, ``*xp*``,
+       ``DFFHQx4``) were free. The trial to global route of run 029 placed
+       two ``NAND2x1p5_ASAP7_75t_SL``.
+     - Medium
+     - The barred sizes are set again inside the SLVT window, so only the
+       SLVT flavor of the allowed cells opens.
+     - Run 029, ``dont_use`` report and the placed masters
+   * - R27
+     - The path-class script read the constraints before the parasitics, so
+       the reference register of the port budgets was not sign-off's, and
+       port slack moved by about 6 ps (``mask_valid`` -19.9 ps against
+       sign-off's -25.8 ps). That path crosses the die from the reset copy
+       at the bottom edge to the notch, with 328 ps in wire repeaters,
+       which the plan's statement that the misses are short paths missed.
+     - Medium
+     - The script reads the parasitics first. The plan gives sign-off's
+       port figures and names the reset path as the one that crosses the
+       die.
+     - Run 028, path classes rerun
+   * - R28
+     - The plan held that cells swapped to SLVT lie on long paths with large
+       hold slack at FF. Flops on short paths are swapped too, and each
+       flop's output also drives the next scan input and macro pins. All
+       1,486 short data cells at SLVT take FF hold from 6.8 to 1.7 ps in
+       ``func``, with 15 endpoints under the 10 ps margin.
+     - Low
+     - The plan states the cost at the launch flops. Hold repair at global
+       route and in the ECO mends these endpoints.
+     - Run 029, hold at FF after the ECO
+   * - R29
+     - The plan held that synthesis maps for 909 ps. ABC is given its own
+       script, which does not read the delay target, so both grades share
+       one netlist.
+     - Low
+     - The plan says that the grades share the synthesized netlist. The
+       script is left as it is, since a change would alter the 1.0 GHz
+       netlist.
+     - Run 029, ``1_synth.v`` equal in both grades
+   * - R30
+     - The project's clock check held port registers to 50 ps, where
+       sign-off holds 5% of the period, 45.45 ps at 909 ps.
+     - Low
+     - The check derives the limit from the core period.
+     - Clock check of run 029
+   * - R31
+     - The plan's 10% stop bar on the SLVT share was printed but not
+       enforced.
+     - Low
+     - Setup repair fails its stage when the share passes 10%.
+     - Run 029, SLVT share after each repair
+   * - R32
+     - The count of cells on short paths included 60 clock buffers and
+       gates, which carry the slack of the paths that they clock.
+     - Low
+     - The script leaves out cells that drive a clock net.
+     - Run 028, path classes rerun
+   * - R33
+     - ``make GRADE=zrop_1100 handoff`` copied into a folder that did not
+       exist.
+     - Low
+     - The target creates the grade's hand-off folder.
+     - ``make GRADE=zrop_1100 handoff``, run 029

@@ -87,7 +87,8 @@ set signal_layers M2-M7
 # ----------------------------------------------------------------------------
 # DFFHQx4 is the only flop with Q and has no scan twin, so it is barred.
 # Synthesis also leaves scan flops and clock gates to the later stages.
-set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set barred_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set dont_use_cells   $barred_cells
 if {"SLVT" in $cell_vts} {
   lappend dont_use_cells *_ASAP7_75t_SL
 }
@@ -101,17 +102,23 @@ set buffer_cell    BUFx2_ASAP7_75t_L
 # SLVT in setup repair
 # ----------------------------------------------------------------------------
 # Where the grade lists the stage in SLVT_STAGES, its setup repair may swap
-# cells to SLVT. The bar is set again after it, so that electrical and hold
-# repair keep to LVT and RVT.
+# cells to SLVT. The sizes barred in every flavor stay barred, and the bar
+# on SLVT is set again after the repair, so that electrical and hold repair
+# keep to LVT and RVT. A share over 10% stops the stage, because repair is
+# then spending SLVT on paths that need another fix.
 proc setup_repair {stage script} {
   set open [expr {"SLVT" in $::cell_vts && $stage in $::env(SLVT_STAGES)}]
   if {$open} {
     unset_dont_use *_ASAP7_75t_SL
+    set_dont_use $::barred_cells
   }
   uplevel 1 $script
   if {$open} {
     set_dont_use *_ASAP7_75t_SL
-    report_slvt_share $stage
+    set share [report_slvt_share $stage]
+    if {$share > 10.0} {
+      error [format "SLVT share %.2f%% after %s repair, over the 10%% stop bar" $share $stage]
+    }
   }
 }
 
@@ -128,5 +135,7 @@ proc report_slvt_share {stage} {
       incr slvt
     }
   }
-  puts [format "slvt %-8s %d of %d cells, %.2f%%" $stage $slvt $cells [expr {100.0 * $slvt / $cells}]]
+  set share [expr {100.0 * $slvt / $cells}]
+  puts [format "slvt %-8s %d of %d cells, %.2f%%" $stage $slvt $cells $share]
+  return $share
 }

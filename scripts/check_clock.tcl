@@ -196,8 +196,9 @@ if {$corner eq "TT"} {
 # ----------------------------------------------------------------------------
 # Registers that capture from an input port or launch to an output port
 # must be clocked within port_skew_limit of their clock's mean arrival, the
-# mean of early and late latency over all its registers.
-set port_skew_limit 50.0
+# mean of early and late latency over all its registers. The limit is 5% of
+# the core period, as sign-off holds it: 50 ps at 1.0 GHz, 45.45 ps at 1.1.
+set port_skew_limit [expr {0.05 * $::env(CORE_PERIOD_PS)}]
 
 proc mid_arrival {pin} {
   set late  [get_property $pin arrival_max_rise]
@@ -289,7 +290,7 @@ foreach clock {clk reg_clk} {
     }
   }
   result port_skew_$clock [expr {abs($worst) <= $port_skew_limit}] \
-    [format "%s %+.1f ps from the mean %.1f ps at %s over %d port registers, limit %.0f ps" \
+    [format "%s %+.1f ps from the mean %.1f ps at %s over %d port registers, limit %.1f ps" \
        $corner $worst $mean $worst_pin [llength $registers] $port_skew_limit]
 }
 

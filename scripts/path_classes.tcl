@@ -11,7 +11,16 @@ set table    $::env(PATH_TABLE)
 read_views SS {LVT RVT SLVT}
 read_db $database
 
-# Before the tree the clocks are ideal and port delays count from the edge.
+# The parasitics come before the constraints, so that the reference register
+# of the port budgets is chosen on them, as sign-off does. Before the tree
+# the clocks are ideal and port delays count from the edge.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+if {$spef ne ""} {
+  read_spef $spef
+}
+
 set tree_built [expr {$::env(PATH_CLOCKS) eq "propagated"}]
 if {$tree_built} {
   set ::clock_tree_built 1
@@ -20,13 +29,7 @@ read_sdc constraints/func.sdc
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-if {$spef ne ""} {
-  read_spef $spef
-} else {
+if {$spef eq ""} {
   estimate_parasitics -placement
 }
 
@@ -135,12 +138,22 @@ foreach class [lsort [array names count]] {
 # Cells on any violating path
 # ----------------------------------------------------------------------------
 # A cell lies on a violating path when the worst setup slack at one of its
-# outputs is negative.
+# outputs is negative. Clock buffers and gates carry the slack of the paths
+# that they clock, so cells that drive a clock net are left out.
 set short 0
 set short_flavors [dict create L 0 R 0 SL 0]
 foreach instance [get_cells -hierarchical *] {
   set master [get_property $instance ref_name]
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor]} {
+    continue
+  }
+  set clock_driver 0
+  foreach iterm [[sta::sta_to_db_inst $instance] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_driver 1
+    }
+  }
+  if {$clock_driver} {
     continue
   }
   foreach pin [get_pins -quiet -of_objects $instance -filter "direction == output"] {
