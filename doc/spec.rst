@@ -1346,9 +1346,10 @@ Outputs                            1 of 374       -25.8 ps     -0.026 ns
 =================================  =============  ===========  ==========
 
 The same routed database was timed with the project's path-class script on
-sign-off's SS parasitics, and its placed, tree and global-route databases on
-placement parasitics. The table gives the worst routed path of each class,
-and the stage at which the class first misses 909 ps.
+sign-off's SS parasitics, read before the constraints as sign-off reads
+them, and its placed, tree and global-route databases on placement
+parasitics. The table gives the worst routed path of each class, and the
+stage at which the class first misses 909 ps.
 
 =================  ======  ========  ==============================================  ============
 Class              Miss    Worst     Worst routed path                               First miss
@@ -1367,7 +1368,7 @@ header state
 Macro pins         29      -63.7 ps  ``beats_one`` to a header macro address         placement
 Pipe control to    17      -54.2 ps  ``row_select`` to the mask queue                global
 mask queue                                                                           route
-Ports              3       -19.9 ps  core reset copy to ``mask_valid``               placement
+Ports              2       -25.8 ps  core reset copy to ``mask_valid``               placement
 Reset fan-out      5       -6.5 ps   core reset copy to the event counters           placement
 =================  ======  ========  ==============================================  ============
 
@@ -1375,28 +1376,33 @@ The misses lie on control paths of the tile buffer, the memory port and
 the pipe control, with 13 to 24 logic stages each, and not on the wide data
 paths. The lane adders, the header read, the FIFO read and the
 tile-buffer row read (+390 ps from the macro to ``row_q``) keep their
-slack at 909 ps.
+slack at 909 ps. One miss crosses the die: the core reset copy stands at
+the bottom edge, and its path to ``mask_valid`` on the notch edge spends
+328 ps of its 566 ps in two wire repeaters and a buffer on a long net.
 
 13.3 SLVT budget
 ----------------
 
 A cell lies on a short path at 909 ps when its output has a negative setup
-slack. In release 1.2 these are 1,558 cells on routed wire (1,434 LVT and
-124 RVT), 994 at placement, 1,863 after the tree and 2,139 at global route
-on placement parasitics. The limit allows 25% of the cells that the Vt
-check counts, about 23,900 in release 1.2, so all cells on short paths
-together would take under 3%.
+slack, clock buffers and gates aside. In release 1.2 these are 1,486 cells
+on routed wire (1,363 LVT and 123 RVT), 899 at placement, 1,809 after the
+tree and 2,081 at global route on placement parasitics. The limit allows
+25% of the 95,500 cells that the Vt check counts, 23,875, so all cells on
+short paths together would take under 2.2%. Swapping the 1,486 routed
+cells to SLVT, with no sizing, meets setup at SS on sign-off's parasitics
+of release 1.2 (+1.6 ps, run 028).
 
 SLVT is read only by the grade, and it is barred in every step but setup
-repair. Synthesis maps logic to LVT and flops to RVT as in the 1.0 GHz
-grade, and placement repair, the tree, electrical repair and hold repair
-keep to LVT and RVT. Setup repair after the tree, at global route and in
-the routed ECO may swap or size cells to SLVT, where the timer finds that
-it recovers slack. The footprints are equal, so a swap moves no cell.
-Each of these steps prints its SLVT share, and the Vt check judges the
-final database against the 25% limit. A share over 10% at any step is
-taken as a sign that repair is spending SLVT on paths that need a
-structural fix, and the run is stopped and read.
+repair. Both grades share the synthesized netlist, with logic on LVT and
+flops on RVT, and placement repair, the tree, electrical repair and hold
+repair keep to LVT and RVT. Setup repair after the tree, at global route
+and in the routed ECO may swap or size cells to SLVT, where the timer finds
+that it recovers slack. The sizes barred in every flavor (``*x1p*``,
+``*xp*`` and ``DFFHQx4``) stay barred in SLVT. The footprints are equal, so
+a swap moves no cell. Each of these steps prints its SLVT share and fails
+over 10%, a sign that repair is spending SLVT on paths that need a
+structural fix. The Vt check judges the final database against the 25%
+limit.
 
 13.4 Clock and hold
 -------------------
@@ -1416,21 +1422,27 @@ widen the spread between SS and FF and add hold buffers, so it is not used.
 Port-register skew is held to 5% of the period, 45.4 ps, against 26.4 ps
 measured.
 
-Hold repair keeps its 10 ps margin at SS and FF. An SLVT cell is faster at
-FF as well, but the swapped cells lie on paths that are long at SS, whose
-hold slack at FF is large, and hold buffers stay LVT and RVT. Release 1.2
-holds 4,989 hold buffers, and the grade is expected to add under 100.
+Hold repair keeps its 10 ps margin at SS and FF, and hold buffers stay LVT
+and RVT. An SLVT cell is faster at FF as well. The swapped logic lies on
+paths that are long at SS, but a swapped launch flop also drives the next
+scan input and its macro pins, which are the shortest hold paths. With all
+1,486 short cells of release 1.2 at SLVT, hold at FF falls from 6.8 to
+1.7 ps in ``func`` and from 6.3 to 1.7 ps in ``shift``, with 15 endpoints
+under the 10 ps margin. Hold repair at global route and in the ECO mends
+these. Release 1.2 holds 4,989 hold buffers, and the grade is expected to
+add under 100.
 
 13.5 Placement, tree and macros
 -------------------------------
 
 The grade keeps the floorplan, the macro placement, the pin order, the
 power grid and the clock structure of release 1.2 unchanged, so the chip
-floorplan and the notch do not move. The misses are short control paths
-that sizing and Vt repair can recover, not wires that cross the die, and
-the bus around the notch has over 300 ps of slack. Synthesis maps for the
-909 ps period, and the first placement of the grade reads -3.5 ps of WNS
-at SS on LVT and RVT alone (run 029).
+floorplan and the notch do not move. The misses are control paths that
+sizing and Vt repair can recover, the reset path to ``mask_valid`` among
+them, and the row bus around the notch has over 300 ps of slack. The
+synthesized netlist is that of the 1.0 GHz grade, because the flow's ABC
+script does not read a delay target, and the first placement of the grade at 909 ps reads -3.5 ps of WNS at SS on LVT and RVT
+alone (run 029).
 
 13.6 Power
 ----------

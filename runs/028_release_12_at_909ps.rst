@@ -15,7 +15,9 @@ with its own extraction, both modes and the three corners. The project's
 path-class script (``scripts/path_classes.tcl``) then sorted the endpoints
 within 100 ps of missing at SS, on sign-off's SS parasitics for the routed
 database and on placement parasitics for the placed, tree and global-route
-databases of run 027.
+databases of run 027. The figures below are from the script as committed
+after the plan's review, which reads the parasitics before the constraints
+and leaves clock drivers out of the cell count (review rows R27 and R32).
 
 1 Sign-off at 909 ps
 ====================
@@ -46,14 +48,15 @@ placement parasitics and, from the tree on, propagated clocks.
 ==================  =========  =========  ============  ==========
 Stage               Missing    WNS (ps)   TNS (ns)      Cells short
 ==================  =========  =========  ============  ==========
-Placement           136        -74.1      -4.53         994
-Tree                295        -148.8     -16.97        1,863
-Global route        315        -119.0     -13.11        2,139
-Routed              200        -83.0      -6.09         1,558
+Placement           136        -74.1      -4.53         899
+Tree                295        -148.8     -16.97        1,809
+Global route        315        -119.0     -13.11        2,081
+Routed              199        -83.0      -6.09         1,486
 ==================  =========  =========  ============  ==========
 
 A cell counts as short when the worst setup slack at one of its outputs is
-negative. On the routed database they are 1,434 LVT and 124 RVT cells.
+negative and it drives no clock net. On the routed database they are 1,363
+LVT and 123 RVT cells.
 
 By class on the routed database, the worst path and its count of missing
 endpoints follow. The first miss is the earliest stage database above on
@@ -66,7 +69,7 @@ Slot and tile control           120      -83.0 ps  placement
 Memory port to header state     22       -77.5 ps  placement
 Macro pins (header write)       29       -63.7 ps  placement
 Pipe control to mask queue      17       -54.2 ps  global route
-Ports                           3        -19.9 ps  placement
+Ports                           2        -25.8 ps  placement
 Tile buffer to lanes (control)  4        -9.2 ps   global route
 Reset fan-out                   5        -6.5 ps   placement
 FIFO and bank select            0        +1.6 ps   global route
@@ -86,7 +89,18 @@ crossing hold paths at SS read the same at 1000 and 909 ps (14.93, 52.83
 and 59.68 ps into ``reg_clk``, 64.70 ps and more into ``clk``), so the
 flow's repair covers the same paths at both grades.
 
-4 What follows
+4 SLVT trial
+============
+
+During the plan's review the 1,486 short cells of the routed database were
+swapped to their SLVT twins in a scratch session, with no sizing, and timed
+on sign-off's parasitics. Setup at SS is then met (+1.6 ps, no endpoint
+missing). Hold at FF falls from 6.8 to 1.7 ps in ``func`` and from 6.3 to
+1.7 ps in ``shift``, with 15 and 16 endpoints under the 10 ps margin,
+because 115 of the swapped cells are scan flops whose outputs also drive the
+next scan input.
+
+5 What follows
 ==============
 
 The misses are control paths of 13 to 24 stages inside three units, and
