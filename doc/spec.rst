@@ -1351,26 +1351,20 @@ them, and its placed, tree and global-route databases on placement
 parasitics. The table gives the worst routed path of each class, and the
 stage at which the class first misses 909 ps.
 
-=================  ======  ========  ==============================================  ============
-Class              Miss    Worst     Worst routed path                               First miss
-=================  ======  ========  ==============================================  ============
-Lane adders        0       +34.4 ps  ``u_lanes`` stage-one half to a lane sum        never
-Header read and    0       +304 ps   tag macro read to the tile sequencer            never
-tag compare
-FIFO and bank      0       +1.6 ps   read pointer to a FIFO data register            global route
-select                                                                               (-9.4 ps)
-Tile buffer to     4       -9.2 ps   ``w_pending`` to a lane's plane select          global route
-lanes
-Slot and tile      120     -83.0 ps  ``slot_used`` to a slot line's clock-gate       placement
-control                              enable
-Memory port to     22      -77.5 ps  ``beats_one`` to the H1 header state            placement
-header state
-Macro pins         29      -63.7 ps  ``beats_one`` to a header macro address         placement
-Pipe control to    17      -54.2 ps  ``row_select`` to the mask queue                global
-mask queue                                                                           route
-Ports              2       -25.8 ps  core reset copy to ``mask_valid``               placement
-Reset fan-out      5       -6.5 ps   core reset copy to the event counters           placement
-=================  ======  ========  ==============================================  ============
+========================  ====  ========  ==========================================  ============
+Class                     Miss  Worst     Worst routed path                           First miss
+========================  ====  ========  ==========================================  ============
+Lane adders               0     +34.4 ps  ``u_lanes`` stage-one half to a lane sum    never
+Header read, tag compare  0     +304 ps   tag macro read to the tile sequencer        never
+FIFO and bank select      0     +1.6 ps   read pointer to a FIFO data register        global route
+Tile buffer to lanes      4     -9.2 ps   ``w_pending`` to a lane's plane select      global route
+Slot and tile control     120   -83.0 ps  ``slot_used`` to a slot line's gate enable  placement
+Memory port to header     22    -77.5 ps  ``beats_one`` to the H1 header state        placement
+Macro pins                29    -63.7 ps  ``beats_one`` to a header macro address     placement
+Pipe control to masks     17    -54.2 ps  ``row_select`` to the mask queue            global route
+Ports                     2     -25.8 ps  core reset copy to ``mask_valid``           placement
+Reset fan-out             5     -6.5 ps   core reset copy to the event counters       placement
+========================  ====  ========  ==========================================  ============
 
 The misses lie on control paths of the tile buffer, the memory port and
 the pipe control, with 13 to 24 logic stages each, and not on the wide data

@@ -62,21 +62,21 @@ By class on the routed database, the worst path and its count of missing
 endpoints follow. The first miss is the earliest stage database above on
 which the class misses.
 
-==============================  =======  ========  =============
-Class                           Missing  Worst     First miss
-==============================  =======  ========  =============
-Slot and tile control           120      -83.0 ps  placement
-Memory port to header state     22       -77.5 ps  placement
-Macro pins (header write)       29       -63.7 ps  placement
-Pipe control to mask queue      17       -54.2 ps  global route
-Ports                           2        -25.8 ps  placement
-Tile buffer to lanes (control)  4        -9.2 ps   global route
-Reset fan-out                   5        -6.5 ps   placement
-FIFO and bank select            0        +1.6 ps   global route
-Lane adders                     0        +34.4 ps  never
-Tile-buffer row read            0        +390.2 ps never
-Header read and tag compare     0        +304.2 ps never
-==============================  =======  ========  =============
+==============================  =======  =========  ============
+Class                           Missing  Worst      First miss
+==============================  =======  =========  ============
+Slot and tile control           120      -83.0 ps   placement
+Memory port to header state     22       -77.5 ps   placement
+Macro pins (header write)       29       -63.7 ps   placement
+Pipe control to mask queue      17       -54.2 ps   global route
+Ports                           2        -25.8 ps   placement
+Tile buffer to lanes (control)  4        -9.2 ps    global route
+Reset fan-out                   5        -6.5 ps    placement
+FIFO and bank select            0        +1.6 ps    global route
+Lane adders                     0        +34.4 ps   never
+Tile-buffer row read            0        +390.2 ps  never
+Header read and tag compare     0        +304.2 ps  never
+==============================  =======  =========  ============
 
 3 Crossing hold at 909 ps
 =========================
