@@ -6,3 +6,4 @@ PERIOD_PS   := 1000
 CELL_VTS    := LVT RVT
 HANDOFF_DIR := handoff
 SLVT_STAGES :=
+ECO_ROUNDS  := 1
