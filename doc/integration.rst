@@ -530,3 +530,70 @@ Model between table points        interpolated, not compared by the model check
 Hand-off ``shift`` SDC            hold on port paths up to 2.8 ps above sign-off's
                                   (section 10)
 ================================  =====================================================
+
+13 The 1.1 GHz grade
+====================
+
+The block also comes as the 1.1 GHz grade, ``zrop_1100``, built by the
+same flow with the core clock at 909 ps (ZROP specification, section 13).
+It keeps the outline, the notch, the pin order, the LEF abstract, the power
+grid and its straps, the macros, the clocks' entry points, the resets and
+the 16 scan chains, so the chip floorplan takes either grade unchanged. The
+grade is not signed off: the misses listed in section 13.3 stand open.
+
+13.1 What differs at the boundary
+---------------------------------
+
+The differences are given below, measured on the layout of run 030.
+
+=============================  ======================  ======================
+Item                           1.0 GHz, run 031        1.1 GHz, run 030
+=============================  ======================  ======================
+``clk`` period                 1000 ps                 909 ps
+Quad and scan port budget      450 ps                  410 ps
+Pass-mask port budget          400 ps                  364 ps
+Memory port budget             550 ps                  500 ps
+Register port budget           1600 ps on 4 ns         1600 ps on 4 ns
+Reset and crossing bound       1000 ps                 909 ps
+Mean ``clk`` arrival, SS       248.4 ps                249.1 ps
+Mean ``reg_clk`` arrival, SS   259.3 ps                258.8 ps
+SLVT cells                     0                       193 (0.2%)
+Power, sign-off workload       83.7 mW                 89.4 mW
+Static drop on VDD             1.51%                   1.60%
+Hand-off views                 ``handoff/``            ``handoff/zrop_1100/``
+=============================  ======================  ======================
+
+The port budgets are the same shares of the core period as at 1.0 GHz,
+rounded up to a whole picosecond. The arrivals are the own clock check's
+means over the port registers. The LEF abstract and the pin order files of
+the two grades are equal, while the timing models and the hand-off SDC
+differ in every delay, and the SDC in its reference pins.
+
+13.2 Reading the views
+----------------------
+
+The grade's views are read as in sections 10 and 11, from
+``build/zrop_1100/views`` and ``handoff/zrop_1100``. Its models were checked
+against the routed block on every signal port bit at SS, TT and FF and lie
+0.00 to 0.01 ps on the pessimistic side. The top must not mix the views of
+the two grades, since their clock arrivals and arcs differ.
+
+13.3 Open misses
+----------------
+
+The grade's open misses are listed below, from run 030's sign-off.
+
+=======================  ======================================================
+Check                    Miss
+=======================  ======================================================
+Mutants and gatesim      The locked testbench's ``test=functions`` stops in its
+                         own stimulus at 0.909 ns, before any output is
+                         compared. The block is not at fault, but the checks
+                         cannot pass until the testbench changes.
+Slew at FF               Five scan-enable pins of replay-buffer clock gates at
+                         322.9 ps against 320 ps, which a second ECO timing
+                         round repairs
+DRC deck                 One V1.S.2 marker at a split clock gate's pin-access
+                         via
+=======================  ======================================================
+

@@ -1301,6 +1301,13 @@ from a clean checkout, which ended in SIGNOFF PASS. The project's README
 gives every figure of the release run, and the integration notes give the
 block's data for chip integration.
 
+Release 1.3 adds the 1.1 GHz grade of section 13 beside the 1.0 GHz grade.
+Its flow, that of commit e11b5a4, rebuilds the 1.0 GHz grade byte for byte
+as release 1.2 (run 031, SIGNOFF PASS). The grade closes timing at 909 ps
+in run 030, but its sign-off fails on a stop of the locked testbench at
+0.909 ns, five pins over the slew limit at FF and one DRC marker, so
+release 1.3 is not yet cut.
+
 13 The 1.1 GHz grade
 ====================
 
@@ -1438,7 +1445,18 @@ synthesized netlist is that of the 1.0 GHz grade, because the flow's ABC
 script does not read a delay target, and the first placement of the grade at 909 ps reads -3.5 ps of WNS at SS on LVT and RVT
 alone (run 029).
 
-13.6 Power
+13.6 Routed ECO
+---------------
+
+The grade's settings run the ECO's timing step twice. In the first round
+the electrical repair buffers a net on placement estimates of its new wire,
+and in run 030 five scan-enable pins of the replay-buffer clock gates were
+left 2.9 ps over the slew limit at FF after the reroute. The second round
+extracts the rerouted database and repairs what is still over, with the
+same setup, hold and skew steps, which find nothing left to do where the
+first round closed.
+
+13.7 Power
 ----------
 
 The cells' switching power grows with the clock by about 10%, and the SLVT

@@ -76,6 +76,25 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 027    detailed route    7.9       .         17.1, -8.1   .         0       26,730  Release run of 1.2
 027    clock ECO         -0.2      .         27.2, 1.8    .         0       .       Release run of 1.2
 027    timing ECO        8.0       .         29.6, 2.6    .         0       .       Release run of 1.2
+031    detailed route    7.9       .         17.1, -8.1   .         0       26,730  1.0 GHz grade of 1.3
+031    timing ECO        8.0       .         29.6, 2.6    .         0       .       1.0 GHz grade of 1.3
+=====  ================  ========  ========  ===========  ========  ======  ======  ==================================
+
+Runs 028 to 031 time, build or sign off the 1.1 GHz grade (``zrop_1100``,
+909 ps); their slack is at 909 ps, and the table below keeps them apart
+from the 1.0 GHz rows above.
+
+=====  ================  ========  ========  ===========  ========  ======  ======  ==================================
+Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area    Record
+=====  ================  ========  ========  ===========  ========  ======  ======  ==================================
+028    release 1.2       -83.0     -6.09     6.3          .         .       .       Release 1.2 timed at 909 ps
+029    placement         -3.5      -0.019    20.0         .         .       26,054  First grade trial to global route
+029    tree and repair   -1.8      -0.002    31.2, 8.7    .         .       26,638  First grade trial to global route
+029    global route      -10.6     -0.028    27.7, 4.0    0         .       26,730  First grade trial to global route
+030    tree and repair   -1.8      -0.002    31.2, 8.7    .         .       26,638  First full run of the grade
+030    global route      -10.6     -0.027    27.7, 3.5    0         .       26,730  First full run of the grade
+030    clock ECO         -15.2     .         14.7, -9.1   .         0       .       First full run of the grade
+030    timing ECO        1.3       .         25.8, 8.4    .         1       .       First full run of the grade
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 
 Run 022 is the release run of 1.0, run 026 that of 1.1 and run 027,
@@ -84,7 +103,9 @@ which repeats run 026's layout byte for byte, that of 1.2. Runs 024 and
 ECO runs as a clock step and a timing step. The figures of the whole
 sign-off runs are in runs/signoff.csv, written by ``signoff run
 signoff/zrop.toml --record`` (first in run 011, last on the layout of run
-027).
+027). Run 031, the 1.0 GHz grade of release 1.3, rebuilt run 027's layout
+byte for byte. The grade's DRC count is sign-off's deck on its sampled
+windows.
 
 The commits that the records of runs 017 to 019 name (98ffe36 for run 017,
 c8c9973 for run 018, aeefca2 for run 019) were not kept: the repository
