@@ -123,12 +123,7 @@ ECO_SCRIPTS      := flow/eco.tcl flow/extract.tcl flow/leaf_slew.tcl flow/clock_
                     $(FUNC_SDC) $(TECH_DIR)/padding.tcl
 CLOCK_ECO_INPUTS := $(ECO_SCRIPTS) $(BUILD)/6_1_route.odb
 ECO_INPUTS       := $(ECO_SCRIPTS) $(BUILD)/6_2_clock.odb
-ECO2_INPUTS      := $(ECO_SCRIPTS) $(BUILD)/6_3_eco.odb
-
-# The final stage takes the timing step's database, or that of a second
-# timing round where the grade's settings ask for one (ECO_ROUNDS = 2).
-LAST_ECO_DB      := $(if $(filter 2,$(ECO_ROUNDS)),$(BUILD)/6_4_eco.odb,$(BUILD)/6_3_eco.odb)
-FINAL_INPUTS     := flow/final.tcl flow/libs.tcl scripts/stream_gds.py $(LAST_ECO_DB)
+FINAL_INPUTS     := flow/final.tcl flow/libs.tcl scripts/stream_gds.py $(BUILD)/6_3_eco.odb
 
 $(STAMPS)/tech.hash: $(TECH_INPUTS) FORCE
 	$(call stamp,$(TECH_INPUTS))
@@ -156,8 +151,6 @@ $(STAMPS)/clock_eco.hash: $(CLOCK_ECO_INPUTS) FORCE
 	$(call stamp,$(CLOCK_ECO_INPUTS),leaf slew $(ECO_LEAF_SLEW_PS) spef $(SPEF_DIR))
 $(STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),hold margin $(HOLD_MARGIN_PS) repair $(ECO_REPAIR) leaf slew $(ECO_LEAF_SLEW_PS) skew $(ECO_SKEW_PS) spef $(SPEF_DIR))
-$(STAMPS)/eco2.hash: $(ECO2_INPUTS) FORCE
-	$(call stamp,$(ECO2_INPUTS),hold margin $(HOLD_MARGIN_PS) repair $(ECO_REPAIR) leaf slew $(ECO_LEAF_SLEW_PS) skew $(ECO_SKEW_PS) spef $(SPEF_DIR))
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
@@ -176,7 +169,7 @@ repair:    $(BUILD)/5_3_repair.odb
 grt:       $(BUILD)/5_4_grt.odb
 route:     $(BUILD)/6_1_route.odb
 clock-eco: $(BUILD)/6_2_clock.odb
-eco:       $(LAST_ECO_DB)
+eco:       $(BUILD)/6_3_eco.odb
 final:     $(BUILD)/6_final.gds
 
 $(TECH_DIR)/padding.tcl $(TECH_DIR)/clock_ndr.tcl $(TECH_DIR)/reserved_tracks.tcl &: $(STAMPS)/tech.hash
@@ -241,15 +234,8 @@ LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
              $(patsubst %,$(KIT_LEF)/asap7sc7p5t_28_%_1x_220121a.lef,L R SL) \
              $(patsubst %,$(KIT_LEF)/%.lef,fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64)
 
-# The second round repairs on the extraction of the first round's reroute,
-# with its reports in a folder of their own.
-$(BUILD)/6_4_eco.odb: $(STAMPS)/eco2.hash
-	@mkdir -p $(REPORTS)/eco_round2
-	$(call run,6_4_eco,INPUT_DB=$(BUILD)/6_3_eco.odb STAGE_DB=$@ ECO_STEP=timing $(ECO_ENV) \
-	  REPORT_DIR=$(REPORTS)/eco_round2 $(OPENROAD) flow/eco.tcl)
-
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.hash
-	$(call run,6_final,INPUT_DB=$(LAST_ECO_DB) STAGE_DB=$(BUILD)/6_final.odb \
+	$(call run,6_final,INPUT_DB=$(BUILD)/6_3_eco.odb STAGE_DB=$(BUILD)/6_final.odb \
 	  STAGE_DEF=$(BUILD)/6_final.def STAGE_NETLIST=$(BUILD)/6_final.v $(OPENROAD) flow/final.tcl)
 	$(call run,6_gds,DESIGN=$(DESIGN) DEF_FILE=$(BUILD)/6_final.def GDS_FILE=$(BUILD)/6_final.gds \
 	  LEF_FILES="$(LEF_FILES)" CELL_GDS="$(CELL_GDS)" $(KLAYOUT) -zz -r scripts/stream_gds.py)

@@ -591,8 +591,7 @@ Mutants and gatesim      The locked testbench's ``test=functions`` stops in its
                          compared. The block is not at fault, but the checks
                          cannot pass until the testbench changes.
 Slew at FF               Five scan-enable pins of replay-buffer clock gates at
-                         322.9 ps against 320 ps, which a second ECO timing
-                         round repairs
+                         322.9 ps against 320 ps, within the limit at SS
 DRC deck                 One V1.S.2 marker at a split clock gate's pin-access
                          via
 =======================  ======================================================

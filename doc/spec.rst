@@ -1445,18 +1445,7 @@ synthesized netlist is that of the 1.0 GHz grade, because the flow's ABC
 script does not read a delay target, and the first placement of the grade at 909 ps reads -3.5 ps of WNS at SS on LVT and RVT
 alone (run 029).
 
-13.6 Routed ECO
----------------
-
-The grade's settings run the ECO's timing step twice. In the first round
-the electrical repair buffers a net on placement estimates of its new wire,
-and in run 030 five scan-enable pins of the replay-buffer clock gates were
-left 2.9 ps over the slew limit at FF after the reroute. The second round
-extracts the rerouted database and repairs what is still over, with the
-same setup, hold and skew steps, which find nothing left to do where the
-first round closed.
-
-13.7 Power
+13.6 Power
 ----------
 
 The cells' switching power grows with the clock by about 10%, and the SLVT

@@ -75,8 +75,8 @@ at 89.4 mW). The failures have four causes.
   plane, is a change to the lock. Both checks stay in ``signoff/pending``.
 * ``electrical``: five scan-enable pins of replay-buffer clock gates read
   322.9 ps of edge at FF, against 320 ps. The ECO's electrical repair had
-  put a BUFx24 on their net, timed without its new wire, and the reroute
-  left the far pins 2.9 ps over.
+  put a BUFx24 on their net, and the pins read 2.9 ps over at FF while
+  they are within the limit at SS.
 * ``drc``: one V1.S.2 marker (corner-to-corner V1 spacing) at (152.12,
   95.75) um, at the CLK pin-access via of the split clock-gate copy
   ``u_replay_buffer/g_entry[0].u_gate/u_icg_copy8_split``. The detailed
@@ -104,7 +104,7 @@ The layout is shown in ``030_final_layout.png``.
 4 What follows
 ==============
 
-The grade's settings add a second timing round to the ECO, which repairs
-the scan-enable net on the extraction of the rerouted wire (run 032). The
-V1.S.2 marker needs the router to move the copy's pin access, and the
-testbench stop needs a change in the lock.
+A second timing round of the ECO was tried on this layout for the slew
+miss (run 032) and left it unchanged. The V1.S.2 marker needs the router to
+move the copy's pin access, and the testbench stop needs a change in the
+lock.

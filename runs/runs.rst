@@ -95,6 +95,7 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 030    global route      -10.6     -0.027    27.7, 3.5    0         .       26,730  First full run of the grade
 030    clock ECO         -15.2     .         14.7, -9.1   .         0       .       First full run of the grade
 030    timing ECO        1.3       .         25.8, 8.4    .         1       .       First full run of the grade
+032    timing ECO        1.3       .         25.8, 8.4    .         .       .       Second ECO round, taken back
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 
 Run 022 is the release run of 1.0, run 026 that of 1.1 and run 027,

@@ -6,4 +6,3 @@ PERIOD_PS   := 1000
 CELL_VTS    := LVT RVT
 HANDOFF_DIR := handoff
 SLVT_STAGES :=
-ECO_ROUNDS  := 1

@@ -20,9 +20,9 @@ The pictures are the routed and filled layouts of the 1.0 GHz grade (run
 ## Status
 
 **The 1.0 GHz grade is signed off; the 1.1 GHz grade is not, and release
-1.3 is not tagged.** The figures below are from commit e11b5a4, whose flow
-is that of the README's commit; later commits add only the grade's second
-ECO timing round (`ECO_ROUNDS`), records and documents.
+1.3 is not tagged.** The figures below are from runs of commit e11b5a4,
+whose flow and checks are those of the README's commit; later commits add
+only views, records, pending rows and documents.
 
 The 1.0 GHz grade (`zrop`) keeps release 1.2 (commit 08ff018, run 027). Run
 031, `make signoff` of commit e11b5a4 from a clean checkout with an empty
@@ -47,12 +47,14 @@ check passed, but sign-off gave SIGNOFF FAIL. The misses stand in
   alike at 0.8, 0.9, 0.95 and 1.1 ns. The fix is a change in the locked
   testbench.
 - `electrical`: five scan-enable pins of replay-buffer clock gates at
-  322.9 ps of edge at FF against 320 ps. The grade's settings now add a
-  second timing round to the routed ECO for this (run 032).
+  322.9 ps of edge at FF against 320 ps, within the limit at SS. The ECO's
+  electrical repair left their net unchanged, and so did a second timing
+  round of the ECO tried in run 032; the cause inside the repair was not
+  traced.
 - `drc`: one V1.S.2 marker at a split clock-gate copy's pin-access via,
   a rule that the detailed router does not check.
-- `record` has no row of the grade, and `rebuilt` compares views committed
-  from run 030, which the second ECO round changes.
+- `record` had no row of the grade in run 030, which built the grade's
+  first views; these are now committed in `handoff/zrop_1100`.
 
 The grade is therefore handed over from run 030's layout, with its views in
 `handoff/zrop_1100` and these misses listed; it is not signed off.
@@ -182,16 +184,15 @@ bfff89b with two flow runs beside it.
 The grade is chosen with `GRADE`: `make` builds the 1.0 GHz grade in
 `build/zrop` and `make GRADE=zrop_1100` the 1.1 GHz grade in
 `build/zrop_1100`, each from the settings file `flow/grades/GRADE.mk`
-(core period, Vt flavors, the stages whose setup repair may use SLVT, the
-hand-off folder and the number of ECO timing rounds) and its sign-off
+(core period, Vt flavors, the stages whose setup repair may use SLVT and
+the hand-off folder) and its sign-off
 configuration `signoff/GRADE.toml`. The targets below take the same
 variable.
 
 `make` runs the whole flow to `build/zrop/6_final.gds`, one stage at a time,
 each saving its database; a stage runs again only when the content of its
 inputs changes. After detailed routing the ECO runs in two stages, the
-clock step (`6_2_clock.odb`) and the timing step (`6_3_eco.odb`), and in
-the 1.1 GHz grade a second timing round (`6_4_eco.odb`). `make
+clock step (`6_2_clock.odb`) and the timing step (`6_3_eco.odb`). `make
 views` writes the hand-off views (GDS, netlists, SPEF, late and early
 Liberty at SS, TT and FF, SDC by mode, the LEF abstract and the pin order)
 from the final database, reads each back in the tool that takes it at chip
