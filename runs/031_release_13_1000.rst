@@ -41,5 +41,8 @@ skew at SS, 57.4 ps clock-pin slew at TT, port registers within 26.4 ps
 against 50.0 ps), scan shift through the 16 chains and the four-state
 reset. The figures equal run 027's.
 
-A ``signoff run --release`` on the same layout was started after the
-whole run; its verdict is given in the README.
+``signoff run --release`` on the same layout, run after the whole run,
+gave ``SIGNOFF PASS zrop: 30 passed``. The figures that ``runs/signoff.csv``
+holds for ``zrop`` were recorded on run 027's layout, which this run
+rebuilt byte for byte, and its record check found all 18 within their
+bars, so ``--record`` was not run again for this grade.

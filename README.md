@@ -30,7 +30,10 @@ build folder beside the specification's lock, rebuilt release 1.2's layout
 byte for byte from global routing on (the GDS differs only in its date
 records, the SPEF in `*DATE`) and gave SIGNOFF PASS with 30 checks passed,
 the lock, the 10 committed views and the 18 recorded figures among them.
-Every own check passed. `signoff/pending` holds no row of `zrop`.
+`signoff run --release` on the same layout also gave SIGNOFF PASS. Every
+own check passed. `signoff/pending` holds no row of `zrop`. The figures of
+`runs/signoff.csv` for `zrop` were recorded on run 027's layout, which run
+031 rebuilt byte for byte, so `--record` was not run again for it.
 
 The 1.1 GHz grade (`zrop_1100`) is the frozen RTL at 909 ps in the frozen
 outline and pin order, with SLVT allowed in setup repair after the tree
