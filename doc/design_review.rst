@@ -13,7 +13,8 @@ is a change of architecture. Rows R16 to R18 came from the layout of release
 1.0, and rows R19 to R25 from reading the views and records of release 1.1.
 Rows R26 to R33 came from a reading of the 1.1 GHz grade's plan
 (specification, section 13) against its limits, before its first full run,
-by a reader who wrote none of the plan. No requirement was eased.
+by a reader who wrote none of the plan, and row R34 from that run. No
+requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +333,14 @@ by a reader who wrote none of the plan. No requirement was eased.
      - Low
      - The target creates the grade's hand-off folder.
      - ``make GRADE=zrop_1100 handoff``, run 029
+   * - R34
+     - The testbench's ``test=functions`` builds its range cases by drawing
+       up to 20,000 random planes and stops when none leaves exactly the
+       chosen sample out of range. At 0.909 ns the runs on the RTL as
+       Yosys reads it and on both netlists stop so, and on the RTL they
+       stop at 0.8, 0.9, 0.95 and 1.1 ns, before any output is compared.
+     - High
+     - None in the project: the testbench is locked. The range cases need
+       a search that always finds the plane, a change to the lock. The
+       grade's ``mutants`` and ``gatesim`` stay open until then.
+     - Run 030, sign-off's ``mutants`` and ``gatesim``
