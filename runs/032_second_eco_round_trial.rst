@@ -25,7 +25,13 @@ within the limit at SS and over it only at FF, and the ECO's electrical
 repair left their net, which a BUFx24 from the first round drives, as it
 was. The cause inside the repair was not traced.
 
+On sign-off's parasitics of run 030 the net, driven by ``wire7986``
+(BUFx24 at (129.1, 107.2) um), has 59 loads and 52 to 61 fF spread over
+about 65 x 35 um. Its driver's edge is 28.4 ps at SS and 15.2 ps at FF,
+and the far pin reads 310.7 ps at SS and 322.9 ps at FF, because the SE
+pins load the wire more at FF. The edge is the wire's, so the repair,
+which left the net alone with 310.7 ps at SS, needs either a slew margin
+at the ECO (5% would flag 304 ps) or a buffer of its own for the far gates.
+
 The second round was taken back, so the grade's flow remains that of run
-030, and the miss stays in ``signoff/pending``. The next step is an edit
-that splits the scan-enable net at these gates with a buffer of its own,
-made by name in the ECO and judged at FF.
+030, and the miss stays in ``signoff/pending``.
