@@ -78,9 +78,12 @@ at 89.4 mW). The failures have four causes.
   put a BUFx24 on their net, and the pins read 2.9 ps over at FF while
   they are within the limit at SS.
 * ``drc``: one V1.S.2 marker (corner-to-corner V1 spacing) at (152.12,
-  95.75) um, at the CLK pin-access via of the split clock-gate copy
-  ``u_replay_buffer/g_entry[0].u_gate/u_icg_copy8_split``. The detailed
-  router does not check this rule. The other via was not traced.
+  95.75) um. It lies between the router's VIA12 on the CLK pin of the split
+  clock-gate copy ``u_replay_buffer/g_entry[0].u_gate/u_icg_copy8_split``
+  (152.100 to 152.118, 95.760 to 95.778 um in the GDS) and a V1 inside the
+  ICGx8DC cell's own layout (152.128 to 152.146, 95.724 to 95.742 um),
+  about 20.6 nm apart corner to corner against 23 nm. The cell's LEF gives
+  the router no such cut, so the router cannot see the rule there.
 * ``record`` has no row of the grade yet, and ``rebuilt`` had no committed
   views, since this run built the grade's first.
 
@@ -105,6 +108,7 @@ The layout is shown in ``030_final_layout.png``.
 ==============
 
 A second timing round of the ECO was tried on this layout for the slew
-miss (run 032) and left it unchanged. The V1.S.2 marker needs the router to
-move the copy's pin access, and the testbench stop needs a change in the
-lock.
+miss (run 032) and left it unchanged. The V1.S.2 marker needs the CLK pin
+of that copy reached away from the cell's internal cut, for example by
+moving the copy a site so that the router takes another access point, and
+the testbench stop needs a change in the lock.

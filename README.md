@@ -54,8 +54,9 @@ check passed, but sign-off gave SIGNOFF FAIL. The misses stand in
   electrical repair left their net unchanged, and so did a second timing
   round of the ECO tried in run 032; the cause inside the repair was not
   traced.
-- `drc`: one V1.S.2 marker at a split clock-gate copy's pin-access via,
-  a rule that the detailed router does not check.
+- `drc`: one V1.S.2 marker between the router's via on a split
+  clock-gate copy's CLK pin and a V1 inside the ICGx8DC cell's own layout,
+  which the cell's LEF does not give the router.
 - `record` had no row of the grade in run 030, which built the grade's
   first views; these are now committed in `handoff/zrop_1100`.
 
