@@ -50,10 +50,10 @@ check passed, but sign-off gave SIGNOFF FAIL. The misses stand in
   alike at 0.8, 0.9, 0.95 and 1.1 ns. The fix is a change in the locked
   testbench.
 - `electrical`: five scan-enable pins of replay-buffer clock gates at
-  322.9 ps of edge at FF against 320 ps, within the limit at SS. The ECO's
-  electrical repair left their net unchanged, and so did a second timing
-  round of the ECO tried in run 032; the cause inside the repair was not
-  traced.
+  322.9 ps of edge at FF against 320 ps, and 310.7 ps at SS. The edge is
+  the wire's, and the ECO's electrical repair left the net unchanged in
+  its round and in a second round tried in run 032. A slew margin at that
+  repair, or a buffer for the far gates, is the next step.
 - `drc`: one V1.S.2 marker between the router's via on a split
   clock-gate copy's CLK pin and a V1 inside the ICGx8DC cell's own layout,
   which the cell's LEF does not give the router.
