@@ -104,7 +104,24 @@ shift through the 16 chains and the four-state reset.
 
 The layout is shown in ``030_final_layout.png``.
 
-4 What follows
+4 Record run
+============
+
+After the views were committed, ``signoff run --record`` ran alone on the
+same layout, from the same checkout moved on to commit e3476b3 (views,
+pending rows and documents only). It wrote the grade's 16 figures to
+``runs/signoff.csv`` and gave::
+
+    SIGNOFF FAIL zrop_1100 (not signed off): 25 passed; failed: record;
+      open: mutants, gatesim, drc, electrical; not applicable: frozen, antenna, levels, faults
+    fail pending/*: nothing fails under the pending row zrop_1100:record: remove the row
+
+The rebuilt check found the 10 committed views equal to those built. The
+one failure is the pending row that named the missing record, which the
+run itself filled and which is now removed, so the layout's verdict is
+SIGNOFF OPEN with four misses listed.
+
+5 What follows
 ==============
 
 A second timing round of the ECO was tried on this layout for the slew

@@ -104,8 +104,9 @@ which repeats run 026's layout byte for byte, that of 1.2. Runs 024 and
 ECO runs as a clock step and a timing step. The figures of the whole
 sign-off runs are in runs/signoff.csv, written by ``signoff run
 signoff/zrop.toml --record`` (first in run 011, last on the layout of run
-027). Run 031, the 1.0 GHz grade of release 1.3, rebuilt run 027's layout
-byte for byte. The grade's DRC count is sign-off's deck on its sampled
+027), and for ``zrop_1100`` by ``signoff run signoff/zrop_1100.toml
+--record`` on run 030's layout. Run 031, the 1.0 GHz grade of release 1.3,
+rebuilt run 027's layout byte for byte. The grade's DRC count is sign-off's deck on its sampled
 windows.
 
 The commits that the records of runs 017 to 019 name (98ffe36 for run 017,

@@ -57,10 +57,16 @@ check passed, but sign-off gave SIGNOFF FAIL. The misses stand in
 - `drc`: one V1.S.2 marker between the router's via on a split
   clock-gate copy's CLK pin and a V1 inside the ICGx8DC cell's own layout,
   which the cell's LEF does not give the router.
-- `record` had no row of the grade in run 030, which built the grade's
-  first views; these are now committed in `handoff/zrop_1100`.
+`record` and `rebuilt` had nothing to compare in run 030, which built the
+grade's first views and figures. The views are now committed in
+`handoff/zrop_1100`, and `signoff run --record` on the same layout, run
+alone after it, wrote the grade's figures to `runs/signoff.csv`: its
+rebuilt check found the 10 committed views equal, and its verdict, SIGNOFF
+FAIL with mutants, gatesim, drc and electrical open, failed only on the
+pending row of the record itself, which is now removed. On that layout the
+grade's sign-off therefore reads SIGNOFF OPEN.
 
-The grade is therefore handed over from run 030's layout, with its views in
+The grade is handed over from run 030's layout, with its views in
 `handoff/zrop_1100` and these misses listed; it is not signed off.
 
 Closed at both grades: bench, coverage, equivalence, structure, crossings,
