@@ -118,8 +118,11 @@ pending rows and documents only). It wrote the grade's 16 figures to
 
 The rebuilt check found the 10 committed views equal to those built. The
 one failure is the pending row that named the missing record, which the
-run itself filled and which is now removed, so the layout's verdict is
-SIGNOFF OPEN with four misses listed.
+run itself filled and which was then removed. A whole sign-off run of
+commit 7613d08 on the same layout gave::
+
+    SIGNOFF OPEN zrop_1100 (not signed off): 26 passed; open: mutants, gatesim, drc,
+      electrical; not applicable: frozen, antenna, levels, faults
 
 5 What follows
 ==============

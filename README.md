@@ -63,8 +63,9 @@ grade's first views and figures. The views are now committed in
 alone after it, wrote the grade's figures to `runs/signoff.csv`: its
 rebuilt check found the 10 committed views equal, and its verdict, SIGNOFF
 FAIL with mutants, gatesim, drc and electrical open, failed only on the
-pending row of the record itself, which is now removed. On that layout the
-grade's sign-off therefore reads SIGNOFF OPEN.
+pending row of the record itself, which was then removed. A whole sign-off
+run of commit 7613d08 on the same layout then gave `SIGNOFF OPEN zrop_1100:
+26 passed; open: mutants, gatesim, drc, electrical`.
 
 The grade is handed over from run 030's layout, with its views in
 `handoff/zrop_1100` and these misses listed; it is not signed off.
@@ -188,8 +189,9 @@ runs once on a bad input, which it must reject. For the 1.1 GHz grade it
 runs `signoff run signoff/zrop_1100.toml --only lock,design` and the grade's
 `signoff run --early` on the same placed database, which has the grade's
 ports, floorplan and taps, so that its constraints are read back against
-its limits. The grade's flow does not run in CI. CI took 1,635 s on commit
-bfff89b with two flow runs beside it.
+its limits. The grade's flow does not run in CI. CI took 1,485 s on commit
+7613d08 from a clean clone with an empty HOME, with a sign-off run beside
+it.
 
 The grade is chosen with `GRADE`: `make` builds the 1.0 GHz grade in
 `build/zrop` and `make GRADE=zrop_1100` the 1.1 GHz grade in
