@@ -74,7 +74,7 @@ export TMPDIR := /tmp
 
 include scripts/checks.mk
 
-.PHONY: all tech synth floorplan pdn scan place cts stitch repair grt route clock-eco eco final signoff check-floorplan check-floorplan-case \
+.PHONY: all tech synth floorplan pdn scan place cts stitch repair grt route clock-eco eco fix final signoff check-floorplan check-floorplan-case \
         ci-flow check-flow-case early ci images model reset-x reset-x-case views clean FORCE
 
 all: final
@@ -123,7 +123,10 @@ ECO_SCRIPTS      := flow/eco.tcl flow/extract.tcl flow/leaf_slew.tcl flow/clock_
                     $(FUNC_SDC) $(TECH_DIR)/padding.tcl
 CLOCK_ECO_INPUTS := $(ECO_SCRIPTS) $(BUILD)/6_1_route.odb
 ECO_INPUTS       := $(ECO_SCRIPTS) $(BUILD)/6_2_clock.odb
-FINAL_INPUTS     := flow/final.tcl flow/libs.tcl scripts/stream_gds.py $(BUILD)/6_3_eco.odb
+# A grade that sets ROUTED_FIX = 1 runs the routed fixes after the ECO.
+FIX_INPUTS       := flow/route_fix.tcl $(ECO_SCRIPTS) $(BUILD)/6_3_eco.odb
+FINAL_DB         := $(if $(filter 1,$(ROUTED_FIX)),$(BUILD)/6_4_fix.odb,$(BUILD)/6_3_eco.odb)
+FINAL_INPUTS     := flow/final.tcl flow/libs.tcl scripts/stream_gds.py $(FINAL_DB)
 
 $(STAMPS)/tech.hash: $(TECH_INPUTS) FORCE
 	$(call stamp,$(TECH_INPUTS))
@@ -151,6 +154,8 @@ $(STAMPS)/clock_eco.hash: $(CLOCK_ECO_INPUTS) FORCE
 	$(call stamp,$(CLOCK_ECO_INPUTS),leaf slew $(ECO_LEAF_SLEW_PS) spef $(SPEF_DIR))
 $(STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),hold margin $(HOLD_MARGIN_PS) repair $(ECO_REPAIR) leaf slew $(ECO_LEAF_SLEW_PS) skew $(ECO_SKEW_PS) spef $(SPEF_DIR))
+$(STAMPS)/fix.hash: $(FIX_INPUTS) FORCE
+	$(call stamp,$(FIX_INPUTS),leaf slew $(ECO_LEAF_SLEW_PS))
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
@@ -170,6 +175,7 @@ grt:       $(BUILD)/5_4_grt.odb
 route:     $(BUILD)/6_1_route.odb
 clock-eco: $(BUILD)/6_2_clock.odb
 eco:       $(BUILD)/6_3_eco.odb
+fix:       $(BUILD)/6_4_fix.odb
 final:     $(BUILD)/6_final.gds
 
 $(TECH_DIR)/padding.tcl $(TECH_DIR)/clock_ndr.tcl $(TECH_DIR)/reserved_tracks.tcl &: $(STAMPS)/tech.hash
@@ -226,6 +232,10 @@ $(BUILD)/6_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,6_3_eco,INPUT_DB=$(BUILD)/6_2_clock.odb STAGE_DB=$@ ECO_STEP=timing $(ECO_ENV) \
 	  $(OPENROAD) flow/eco.tcl)
 
+$(BUILD)/6_4_fix.odb: $(STAMPS)/fix.hash
+	$(call run,6_4_fix,INPUT_DB=$(BUILD)/6_3_eco.odb STAGE_DB=$@ $(ECO_ENV) \
+	  $(OPENROAD) flow/route_fix.tcl)
+
 # The GDS is streamed by KLayout from the final DEF and the kit's cell
 # layouts. The kit's fakeram macros have no layout and stay empty cells.
 CELL_GDS  := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
@@ -235,7 +245,7 @@ LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
              $(patsubst %,$(KIT_LEF)/%.lef,fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.hash
-	$(call run,6_final,INPUT_DB=$(BUILD)/6_3_eco.odb STAGE_DB=$(BUILD)/6_final.odb \
+	$(call run,6_final,INPUT_DB=$(FINAL_DB) STAGE_DB=$(BUILD)/6_final.odb \
 	  STAGE_DEF=$(BUILD)/6_final.def STAGE_NETLIST=$(BUILD)/6_final.v $(OPENROAD) flow/final.tcl)
 	$(call run,6_gds,DESIGN=$(DESIGN) DEF_FILE=$(BUILD)/6_final.def GDS_FILE=$(BUILD)/6_final.gds \
 	  LEF_FILES="$(LEF_FILES)" CELL_GDS="$(CELL_GDS)" $(KLAYOUT) -zz -r scripts/stream_gds.py)
