@@ -125,8 +125,8 @@ CLOCK_ECO_INPUTS := $(ECO_SCRIPTS) $(BUILD)/6_1_route.odb
 ECO_INPUTS       := $(ECO_SCRIPTS) $(BUILD)/6_2_clock.odb
 # A grade that sets ROUTED_FIX = 1 runs the routed fixes after the ECO.
 FIX_INPUTS       := flow/route_fix.tcl $(ECO_SCRIPTS) $(BUILD)/6_3_eco.odb
-FINAL_DB         := $(if $(filter 1,$(ROUTED_FIX)),$(BUILD)/6_4_fix.odb,$(BUILD)/6_3_eco.odb)
-FINAL_INPUTS     := flow/final.tcl flow/libs.tcl scripts/stream_gds.py $(FINAL_DB)
+ROUTED_DB        := $(if $(filter 1,$(ROUTED_FIX)),$(BUILD)/6_4_fix.odb,$(BUILD)/6_3_eco.odb)
+FINAL_INPUTS     := flow/final.tcl flow/libs.tcl scripts/stream_gds.py $(ROUTED_DB)
 
 $(STAMPS)/tech.hash: $(TECH_INPUTS) FORCE
 	$(call stamp,$(TECH_INPUTS))
@@ -245,7 +245,7 @@ LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef \
              $(patsubst %,$(KIT_LEF)/%.lef,fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeram_256x64)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.hash
-	$(call run,6_final,INPUT_DB=$(FINAL_DB) STAGE_DB=$(BUILD)/6_final.odb \
+	$(call run,6_final,INPUT_DB=$(ROUTED_DB) STAGE_DB=$(BUILD)/6_final.odb \
 	  STAGE_DEF=$(BUILD)/6_final.def STAGE_NETLIST=$(BUILD)/6_final.v $(OPENROAD) flow/final.tcl)
 	$(call run,6_gds,DESIGN=$(DESIGN) DEF_FILE=$(BUILD)/6_final.def GDS_FILE=$(BUILD)/6_final.gds \
 	  LEF_FILES="$(LEF_FILES)" CELL_GDS="$(CELL_GDS)" $(KLAYOUT) -zz -r scripts/stream_gds.py)
