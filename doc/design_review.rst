@@ -13,7 +13,8 @@ is a change of architecture. Rows R16 to R18 came from the layout of release
 1.0, and rows R19 to R25 from reading the views and records of release 1.1.
 Rows R26 to R33 came from a reading of the 1.1 GHz grade's plan
 (specification, section 13) against its limits, before its first full run,
-by a reader who wrote none of the plan, and row R34 from that run. No
+by a reader who wrote none of the plan, and row R34 from that run. Rows
+R35 and R36 came from tracing that run's two layout misses (run 033). No
 requirement was eased.
 
 .. list-table::
@@ -344,3 +345,26 @@ requirement was eased.
        a search that always finds the plane, a change to the lock. The
        grade's ``mutants`` and ``gatesim`` stay open until then.
      - Run 030, sign-off's ``mutants`` and ``gatesim``
+   * - R35
+     - The ECO's electrical repair judges a net by its own wire estimate.
+       The grade's scan-enable net of 59 clock-gate pins, buffered by that
+       repair with a BUFx24, read 2.3 to 2.9 ps over the 320 ps limit at
+       FF on its far pins once extracted, and a second round of the same
+       repair (run 032) left it unchanged.
+     - Medium
+     - A routed-fix stage after the ECO lists load pins over the limit on
+       the extracted wire and gives each such net's far pins a buffer of
+       their own. The grade runs it; the 1.0 GHz layout has no such pin.
+     - Runs 033 and 034, sign-off's ``electrical``
+   * - R36
+     - The kit's technology LEF gives V1 only an 18 nm edge spacing, while
+       the rule deck asks for 23 nm corner to corner (V1.S.2). The router
+       put a VIA12 on an ICGx8DC's CLK pin 20.6 nm corner to corner from
+       that pin's own V1, and sign-off's DRC deck reads only a sample of
+       the die's windows, so such a pair can also stand unseen.
+     - Medium
+     - The routed-fix stage scans every V1 cut of the cells and the wires
+       over the whole die and reroutes each router cut under 23 nm corner
+       to corner with a widened V1 keep-out around the other cut. The scan
+       finds the one pair on run 030 and none on release 1.2's layout.
+     - Runs 033 and 034, sign-off's ``drc`` and the stage's count

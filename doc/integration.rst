@@ -539,15 +539,16 @@ same flow with the core clock at 909 ps (ZROP specification, section 13).
 It keeps the outline, the notch, the pin order, the LEF abstract, the power
 grid and its straps, the macros, the clocks' entry points, the resets and
 the 16 scan chains, so the chip floorplan takes either grade unchanged. The
-grade is not signed off: the misses listed in section 13.3 stand open.
+grade is not signed off: the item listed in section 13.3 stands open.
 
 13.1 What differs at the boundary
 ---------------------------------
 
-The differences are given below, measured on the layout of run 030.
+The differences are given below, measured on the layout of run 034, the
+grade's release run.
 
 =============================  ======================  ======================
-Item                           1.0 GHz, run 031        1.1 GHz, run 030
+Item                           1.0 GHz, run 031        1.1 GHz, run 034
 =============================  ======================  ======================
 ``clk`` period                 1000 ps                 909 ps
 Quad and scan port budget      450 ps                  410 ps
@@ -567,7 +568,13 @@ The port budgets are the same shares of the core period as at 1.0 GHz,
 rounded up to a whole picosecond. The arrivals are the own clock check's
 means over the port registers. The LEF abstract and the pin order files of
 the two grades are equal, while the timing models and the hand-off SDC
-differ in every delay, and the SDC in its reference pins.
+differ in every delay, and the SDC in its reference pins. The grade's
+layout also holds one buffer more than the 1.0 GHz one, a BUFx4f on the
+scan-enable net of the replay buffer's clock gates, added by its routed
+fixes. Against run 030, whose views the grade first committed, the LEF
+abstract, the pin order and the constraints of run 034 are equal, and the
+timing models move by hundredths of a picosecond, and by up to 1 ps on
+``scan_in[9]``.
 
 13.2 Reading the views
 ----------------------
@@ -581,7 +588,9 @@ the two grades, since their clock arrivals and arcs differ.
 13.3 Open misses
 ----------------
 
-The grade's open misses are listed below, from run 030's sign-off.
+The grade's open item is listed below, from run 034's sign-off. Run 030's
+slew miss at FF and its DRC marker were cleared by the routed fixes of the
+grade's flow (runs 033 and 034).
 
 =======================  ======================================================
 Check                    Miss
@@ -590,9 +599,5 @@ Mutants and gatesim      The locked testbench's ``test=functions`` stops in its
                          own stimulus at 0.909 ns, before any output is
                          compared. The block is not at fault, but the checks
                          cannot pass until the testbench changes.
-Slew at FF               Five scan-enable pins of replay-buffer clock gates at
-                         322.9 ps against 320 ps, within the limit at SS
-DRC deck                 One V1.S.2 marker at a split clock gate's pin-access
-                         via
 =======================  ======================================================
 

@@ -1301,12 +1301,16 @@ from a clean checkout, which ended in SIGNOFF PASS. The project's README
 gives every figure of the release run, and the integration notes give the
 block's data for chip integration.
 
-Release 1.3 adds the 1.1 GHz grade of section 13 beside the 1.0 GHz grade.
-Its flow, that of commit e11b5a4, rebuilds the 1.0 GHz grade byte for byte
-as release 1.2 (run 031, SIGNOFF PASS). The grade closes timing at 909 ps
-in run 030, but its sign-off fails on a stop of the locked testbench at
-0.909 ns, five pins over the slew limit at FF and one DRC marker, so
-release 1.3 is not yet cut.
+Release 1.3 is commit 136ae08. It adds the 1.1 GHz grade of section 13
+beside the 1.0 GHz grade, whose layout stays that of release 1.2 byte for
+byte (run 031, from a clean checkout of commit e11b5a4; run 035 at the
+release's flow, with every stage hash unchanged: SIGNOFF PASS). The grade's
+layout and views are those of run 034, ``make GRADE=zrop_1100 signoff``
+from a clean checkout with the routed fixes of section 13.7: it meets
+timing at 909 ps and every layout, clock and own check, and its sign-off
+leaves open only ``mutants`` and ``gatesim``, where the locked testbench
+stops in its own stimulus at 0.909 ns (design review, row R34). The grade
+is therefore released unsigned, with that item in ``signoff/pending``.
 
 13 The 1.1 GHz grade
 ====================
@@ -1451,3 +1455,31 @@ alone (run 029).
 The cells' switching power grows with the clock by about 10%, and the SLVT
 cells add leakage. The static drop of release 1.2 (1.51% on VDD, 1.21% on
 VSS) is expected to stay under 2%, against the 3% limit.
+
+13.7 Routed fixes
+-----------------
+
+Two misses of the grade's first full run (run 030) lay in the routed
+layout, not in its timing: five scan-enable pins of replay-buffer clock
+gates 2.3 to 2.9 ps over the 320 ps slew limit at FF, at the far end of a
+59-pin net that the ECO's electrical repair had buffered by its own wire
+estimate, and one router V1 cut 20.6 nm corner to corner from a clock
+gate's own V1, under the deck's 23 nm, which the kit's LEF (18 nm edge
+spacing) does not give the router. The grade's flow ends with a routed-fix
+stage (``make fix``, ``flow/route_fix.tcl``) after the timing ECO:
+
+* it extracts the database and gives the far pins of each net with a load
+  pin over the slew limit (those at least as near to the over-limit pins'
+  centroid as to the driver) a BUFx4f at their centroid, with every other
+  cell locked in legalization;
+* it scans every V1 cut of the cells and the routed wires over the whole
+  die and routes the net of each router cut under 23 nm corner to corner
+  to another cut again, with a V1 keep-out 5 nm wider than the other cut on
+  each side, removed once routed;
+* it extracts again and counts both faults on its result.
+
+The 1.0 GHz grade does not run the stage (``ROUTED_FIX = 0``): its layout
+has neither fault, and its build's stage hashes are unchanged, so it keeps
+release 1.2's layout. On run 030's database the stage added one buffer,
+rerouted nine wires and kept setup at +1.3 ps and hold at +8.4 ps (run
+033).

@@ -78,11 +78,12 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 027    timing ECO        8.0       .         29.6, 2.6    .         0       .       Release run of 1.2
 031    detailed route    7.9       .         17.1, -8.1   .         0       26,730  1.0 GHz grade of 1.3
 031    timing ECO        8.0       .         29.6, 2.6    .         0       .       1.0 GHz grade of 1.3
+035    timing ECO        8.0       .         29.6, 2.6    .         0       .       1.0 GHz grade at the routed fixes
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 
-Runs 028 to 031 time, build or sign off the 1.1 GHz grade (``zrop_1100``,
-909 ps); their slack is at 909 ps, and the table below keeps them apart
-from the 1.0 GHz rows above.
+Runs 028 to 030 and 032 to 034 time, build or sign off the 1.1 GHz grade
+(``zrop_1100``, 909 ps); their slack is at 909 ps, and the table below
+keeps them apart from the 1.0 GHz rows above.
 
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area    Record
@@ -96,6 +97,10 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 030    clock ECO         -15.2     .         14.7, -9.1   .         0       .       First full run of the grade
 030    timing ECO        1.3       .         25.8, 8.4    .         1       .       First full run of the grade
 032    timing ECO        1.3       .         25.8, 8.4    .         .       .       Second ECO round, taken back
+033    routed fixes      1.3       .         25.8, 8.4    .         0       .       Routed fixes trial
+034    global route      -10.6     -0.027    27.7, 3.5    0         .       26,730  Release run of the grade
+034    timing ECO        1.3       .         25.8, 8.4    .         .       .       Release run of the grade
+034    routed fixes      1.3       .         25.8, 8.4    .         0       .       Release run of the grade
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 
 Run 022 is the release run of 1.0, run 026 that of 1.1 and run 027,
@@ -105,8 +110,10 @@ ECO runs as a clock step and a timing step. The figures of the whole
 sign-off runs are in runs/signoff.csv, written by ``signoff run
 signoff/zrop.toml --record`` (first in run 011, last on the layout of run
 027), and for ``zrop_1100`` by ``signoff run signoff/zrop_1100.toml
---record`` on run 030's layout. Run 031, the 1.0 GHz grade of release 1.3,
-rebuilt run 027's layout byte for byte. The grade's DRC count is sign-off's deck on its sampled
+--record`` on run 034's layout (first on run 030's). Run 031, the 1.0 GHz
+grade of release 1.3, rebuilt run 027's layout byte for byte, and run 035
+signed it off again at the release's flow with no stage rerun. Run 034 is
+the release run of the grade. The grade's DRC count is sign-off's deck on its sampled
 windows.
 
 The commits that the records of runs 017 to 019 name (98ffe36 for run 017,
