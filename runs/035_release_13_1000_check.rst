@@ -40,3 +40,14 @@ in ``handoff/`` and the record check 18 of 18. Every own check passed:
 floorplan and the 16 chains (901 to 902 flops a chain), yield rules, Vt
 share, the clock at SS, TT and FF, scan shift through the 16 chains and the
 four-state reset, with run 031's figures.
+
+3 Release run
+=============
+
+``signoff run signoff/zrop.toml --release`` on the same layout at commit
+3964dcf, in a folder of its own, was first stopped by the system's
+out-of-memory handler after 19 checks had passed, while four other sign-off
+runs and a CI run shared the machine; it gave no verdict. Run again beside
+the two DRC draws of run 034 and the end of a CI run, it gave::
+
+    SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, levels, faults
