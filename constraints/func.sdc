@@ -98,8 +98,9 @@ set_output_delay {*}$port -min 0    [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay  {*}$port -max 0 [get_ports reg_rst_n]
 set_input_delay  {*}$port -min 0 [get_ports reg_rst_n]
 
-# reg_rst_n is asynchronous and enters the register-port reset synchronizer
-# alone, so it is bounded to one core period like rst_n.
+# reg_rst_n is asynchronous and enters only the register-port reset's two
+# synchronizers, on reg_clk and on clk, so it is bounded to one core period
+# like rst_n.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 

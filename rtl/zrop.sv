@@ -649,7 +649,6 @@ module zrop #(
   // Register port and settings
   // ==========================================================================
 
-  logic        port_reset_n;
   logic        request_level;
   logic        request_write;
   logic [5:0]  request_address;
@@ -666,7 +665,6 @@ module zrop #(
     .reg_wdata       (reg_wdata[3:0]),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
-    .port_reset_n    (port_reset_n),
     .request_level   (request_level),
     .request_write   (request_write),
     .request_address (request_address),
@@ -678,7 +676,7 @@ module zrop #(
   zrop_settings u_settings (
     .clk             (clk),
     .rst             (rst),
-    .port_reset_n    (port_reset_n),
+    .reg_rst_n       (reg_rst_n),
     .request_level   (request_level),
     .request_write   (request_write),
     .request_address (request_address),

@@ -15,7 +15,6 @@ module zrop_reg_port (
   output logic [31:0] reg_rdata,
 
   // Handshake with the settings on clk
-  output logic        port_reset_n,
   output logic        request_level,
   output logic        request_write,
   output logic [5:0]  request_address,
@@ -39,8 +38,7 @@ module zrop_reg_port (
     .data_out (reset_n_sync)
   );
 
-  assign port_reset   = ~reset_n_sync;
-  assign port_reset_n = reset_n_sync;
+  assign port_reset = ~reset_n_sync;
 
   // --------------------------------------------------------------------------
   // Four-phase handshake

@@ -6,8 +6,9 @@ module zrop_settings (
   input  logic        clk,
   input  logic        rst,
 
-  // Handshake with the register port on reg_clk
-  input  logic        port_reset_n,
+  // Register-port reset input, asynchronous, and the handshake with the
+  // register port on reg_clk
+  input  logic        reg_rst_n,
   input  logic        request_level,
   input  logic        request_write,
   input  logic [5:0]  request_address,
@@ -51,6 +52,7 @@ module zrop_settings (
   logic request_seen;
   logic port_reset_n_seen;
   logic port_reset;
+  logic core_reset_tail;
 
   zrop_sync #(
     .WIDTH (1)
@@ -60,15 +62,29 @@ module zrop_settings (
     .data_out (request_seen)
   );
 
+  // The register-port reset's copy on clk is taken from the reset input by a
+  // synchronizer as deep as the core reset's, so that when both resets
+  // overlap, it is active by the first cycle after the core reset's tail
+  // below, in whatever order they came and however the stages resolve. It
+  // lasts until 2 to 3 cycles after reg_rst_n rises. The reg_clk side is in
+  // reset from the second or third reg_clk edge after the fall, at least one
+  // reg_clk cycle before the rise, so the request level seen here is 0 before
+  // this copy ends, and the handshake state is defined from then on.
   zrop_sync #(
     .WIDTH (1)
   ) u_reset_sync (
     .clk      (clk),
-    .data_in  (port_reset_n),
+    .data_in  (reg_rst_n),
     .data_out (port_reset_n_seen)
   );
 
   assign port_reset = ~port_reset_n_seen;
+
+  // The core reset's last active cycle, held one cycle more. The two reset
+  // synchronizers may resolve an edge one cycle apart.
+  always_ff @(posedge clk) begin
+    core_reset_tail <= rst;
+  end
 
   // --------------------------------------------------------------------------
   // Registers
@@ -166,8 +182,12 @@ module zrop_settings (
   logic       flush_access;
 
   // Nothing starts or completes in a core reset cycle, so an access that
-  // meets the reset is carried out after it
-  assign start         = access_active && (execute_state == EXECUTE_IDLE) && !rst;
+  // meets the reset is carried out after it. Nothing starts in the cycle
+  // after the reset either, or while the register-port reset is active: at
+  // power-up the handshake state is arbitrary until that reset has cleared
+  // it, and with both resets overlapping it is active by then.
+  assign start         = access_active && (execute_state == EXECUTE_IDLE) && !rst &&
+                         !core_reset_tail && !port_reset;
   assign write_control = access_write && (access_address == ADDRESS_CONTROL);
   assign write_flush   = access_write && (access_address == ADDRESS_COMMAND) && access_wdata[0];
 

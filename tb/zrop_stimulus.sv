@@ -334,6 +334,52 @@ package zrop_stimulus;
           return 1;
         end
       end
+
+      // Some targets need slopes in a narrow cone that random draws rarely
+      // hit, so a fixed sweep follows. A plane's value is z0 plus an offset
+      // that does not depend on z0, so z0 places the target alone just
+      // outside the range wherever its offset is the row's strict maximum or
+      // minimum.
+      for (int step1 = -90; step1 <= 90; step1++) begin
+        for (int step2 = -90; step2 <= 90; step2++) begin
+          longint offset;
+          longint target_offset;
+          bit     above;
+          bit     below;
+          plane         = fit_plane(row, 0, longint'(100 * step1), longint'(100 * step2));
+          target_offset = plane_value(plane, 16 * row + target);
+          above         = 1;
+          below         = 1;
+          for (int i = 0; i < 16; i++) begin
+            offset = plane_value(plane, 16 * row + i);
+            if (i != target && offset >= target_offset) begin
+              above = 0;
+            end
+            if (i != target && offset <= target_offset) begin
+              below = 0;
+            end
+          end
+          if (!above && !below) begin
+            continue;
+          end
+          z0 = above ? longint'(DEPTH_MAX) + 1 - target_offset : -1 - target_offset;
+          z1 = z0 + 100 * step1;
+          z2 = z0 + 100 * step2;
+          if (!in_range(z0) || !in_range(z1) || !in_range(z2)) begin
+            continue;
+          end
+          plane = fit_plane(row, z0, z1, z2);
+          good  = 1;
+          for (int i = 0; i < 16 && good; i++) begin
+            value     = plane_value(plane, 16 * row + i);
+            good      = in_range(value) == (i != target);
+            depths[i] = value[23:0];
+          end
+          if (good) begin
+            return 1;
+          end
+        end
+      end
       return 0;
     endfunction
 
