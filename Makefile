@@ -362,17 +362,57 @@ $(RESET_X_DIR)/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
 	@mkdir -p $(@D)
 	sed -e '/specify/,/endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
 
-$(RESET_X_DIR)/reset_x.vvp: tests/reset_x/reset_x_tb.sv tests/reset_x/icg_model.v $(RTL_FILES) \
-                            models/fakeram7_64x256.sv $(RESET_X_MODELS)
-	iverilog -g2012 -o $@ -s reset_x_tb $(filter-out %.h,$^) 2> $(RESET_X_DIR)/build.log || \
-	  { cat $(RESET_X_DIR)/build.log; exit 1; }
+# One build for each LANES value
+RESET_X_LANES := 8 16
 
-reset-x: $(RESET_X_DIR)/reset_x.vvp
-	vvp -n $< | tee $(RESET_X_DIR)/run.log
-	@tail -2 $(RESET_X_DIR)/run.log | grep -q "^RESET-X PASS"
+$(RESET_X_DIR)/reset_x_%.vvp: tests/reset_x/reset_x_tb.sv tests/reset_x/icg_model.v $(RTL_FILES) \
+                              models/fakeram7_64x256.sv $(RESET_X_MODELS)
+	iverilog -g2012 -P reset_x_tb.LANES=$* -o $@ -s reset_x_tb $(filter-out %.h,$^) \
+	  2> $(RESET_X_DIR)/build_$*.log || { cat $(RESET_X_DIR)/build_$*.log; exit 1; }
+
+# Cases of the simulation (tests/reset_x/reset_x_tb.sv gives their
+# arguments). Times in ps; clk edge k at k x clk_ps, reg_clk's edges at
+# 2,415 + 4,000j unless given.
+#   release         both resets from time 0, released together after 16 ns
+#   together        power-up, both falling at 15.307 ns at their minimum
+#                   lengths (4 and 16 ns), clk at 1 ns
+#   together_909    the same with clk at 909 ps
+#   late_reg_909    clk at 909 ps, rst_n low for 6.4 ns, reg_rst_n falling
+#                   5.4 ns into it and held 20 ns
+#   reg_last_edge   reg_rst_n falling 0.3 ns before rst_n rises, in the clk
+#                   cycle in which the core reset's synchronizer sees the rise
+#   reg_last_edge_late  the same, with the first stage of the settings
+#                   unit's reg_rst_n synchronizer resolving the fall one edge
+#                   late, as a metastable stage may
+#   reg_first       reg_rst_n first, rst_n falling 13.7 ns into it and
+#                   rising 2.3 ns after it
+#   slow_reg_clk    reg_clk at 10 ns, both falling together, reg_rst_n held
+#                   40 ns
+RESET_X_CASES := release together together_909 late_reg_909 reg_last_edge reg_last_edge_late reg_first \
+                 slow_reg_clk
+RESET_X_ARGS_release       := +case=release
+RESET_X_ARGS_together      := +case=power_up
+RESET_X_ARGS_together_909  := +case=power_up +clk_ps=909 +core_low_ps=3700
+RESET_X_ARGS_late_reg_909  := +case=power_up +clk_ps=909 +core_low_ps=6400 +reg_fall_ps=20707 +reg_low_ps=20000
+RESET_X_ARGS_reg_last_edge := +case=power_up +reg_fall_ps=19007
+RESET_X_ARGS_reg_last_edge_late := +case=power_up +reg_fall_ps=19007 +late_port_stage=1
+RESET_X_ARGS_reg_first     := +case=power_up +reg_fall_ps=15307 +core_fall_ps=29000
+RESET_X_ARGS_slow_reg_clk  := +case=power_up +reg_clk_ps=10000 +reg_low_ps=40000
+
+# Every case at every LANES value; the target fails if any case does not end
+# in its PASS line.
+reset_x_run = log=$(RESET_X_DIR)/run_$(1)_$(2).log; \
+  vvp -n $(RESET_X_DIR)/reset_x_$(1).vvp $(RESET_X_ARGS_$(2)) > $$log 2>&1; \
+  if tail -2 $$log | grep -q "^RESET-X PASS"; then echo "PASS  reset-x LANES $(1) $(2)"; \
+  else echo "FAIL  reset-x LANES $(1) $(2), see $$log"; grep -v '^tests/' $$log | head -8; status=1; fi;
+
+reset-x: $(patsubst %,$(RESET_X_DIR)/reset_x_%.vvp,$(RESET_X_LANES))
+	@status=0; \
+	$(foreach l,$(RESET_X_LANES),$(foreach c,$(RESET_X_CASES),$(call reset_x_run,$(l),$(c)))) \
+	exit $$status
 
 # Without a reset the check must find unknown control outputs.
-reset-x-case: $(RESET_X_DIR)/reset_x.vvp
+reset-x-case: $(RESET_X_DIR)/reset_x_8.vvp
 	vvp -n $< +reset_cycles=0 > $(RESET_X_DIR)/case.log
 	@grep -q "^RESET-X FAIL" $(RESET_X_DIR)/case.log || \
 	  { echo "reset-x passed a design that was never reset"; exit 1; }

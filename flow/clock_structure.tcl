@@ -269,7 +269,8 @@ puts [format "clk H-tree: %d leaf drivers, %d levels below the root at (%.1f, %.
 # The register port's flops get leaf buffers under one root at their
 # centroid, and the port buffer feeds the root through a delay chain that
 # is lengthened until reg_clk arrives with clk. In shift mode both clocks
-# are in phase, and the reset copy crosses from reg_clk to clk.
+# are in phase, and the chain that begins on reg_clk's flops goes on to
+# clk's.
 set register_bterm [$block findBTerm reg_clk]
 set register_port_net [$register_bterm getNet]
 set register_flops [net_loads $register_port_net]

@@ -49,13 +49,6 @@ from   = ["u_settings.done_level"]
 to     = ["u_reg_port.u_done_sync.stage1_q"]
 reason = "Done level of the four-phase register handshake, two stages on reg_clk (ZROP specification, section 8.3)"
 
-# Register-port reset copy on clk
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_port.u_reset_sync.stage2_q"]
-to     = ["u_settings.u_reset_sync.stage1_q"]
-reason = "Synchronized reg_rst_n, fed directly from the last stage on reg_clk into two stages on clk (ZROP specification, section 8.3)"
-
 # Reset inputs
 [[crossing]]
 scheme = "reset"
@@ -70,6 +63,13 @@ from   = ["reg_rst_n"]
 to     = ["u_reg_port.u_reset_sync.stage1_q"]
 modes  = ["func"]
 reason = "Asynchronous register-port reset, used only after two stages on reg_clk (ZROP specification, section 8.4)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_settings.u_reset_sync.stage1_q"]
+modes  = ["func"]
+reason = "Asynchronous register-port reset, used on clk only after two stages there, as deep as the core reset's (ZROP specification, sections 8.3 and 8.4)"
 
 # Held words
 [[crossing]]

@@ -12,7 +12,10 @@
 //              +reg_edge_ps, +core_fall_ps, +core_low_ps, +reg_fall_ps,
 //              +reg_low_ps). After both have ended, a read of CONTROL is
 //              made, with reg_req first sampled at the reg_clk edge at
-//              +read_ps.
+//              +read_ps. With +late_port_stage=1, the first stage of the
+//              settings unit's register-port reset synchronizer takes the
+//              fall of reg_rst_n one clk edge late, as a metastable stage
+//              that resolves to its old value does.
 //
 // In every case the control outputs must be known from a few cycles after
 // the resets on. In power_up, in addition, no register access may start on
@@ -60,6 +63,7 @@ module reset_x_tb #(
   int reg_fall_ps  = 15307;
   int reg_low_ps   = 16000;
   int read_ps      = 62415;
+  int late_port_stage = 0;
 
   int  errors = 0;
   int  cycle = 0;
@@ -123,6 +127,7 @@ module reset_x_tb #(
     void'($value$plusargs("reg_fall_ps=%d", reg_fall_ps));
     void'($value$plusargs("reg_low_ps=%d", reg_low_ps));
     void'($value$plusargs("read_ps=%d", read_ps));
+    void'($value$plusargs("late_port_stage=%d", late_port_stage));
   end
 
   // In release, clk rises at 0.5 + k ns and reg_clk at 2 + 4j ns. In
@@ -269,6 +274,18 @@ module reset_x_tb #(
         begin
           #(reg_fall_ps / 1000.0) reg_rst_n = 1'b0;
           #(reg_low_ps / 1000.0) reg_rst_n = 1'b1;
+        end
+        begin
+          // The stage keeps its old value 1 over the first edge after the
+          // fall, and takes the input again at the next edge.
+          if (late_port_stage != 0) begin
+            #(reg_fall_ps / 1000.0);
+            @(posedge clk);
+            #0.001;
+            force dut.u_settings.u_reset_sync.stage1_q = 1'b1;
+            @(negedge clk);
+            release dut.u_settings.u_reset_sync.stage1_q;
+          end
         end
       join
 
