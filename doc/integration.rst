@@ -113,7 +113,8 @@ over 50 ps at TT were split in two by location after routing, so 24 of the
 port buffer feeds a chain of 11 delay buffers and then a short tree, so
 that its registers are clocked with the mean arrival of ``clk``. The chain
 is needed in ``shift``, where both pins are driven by one tester clock at
-100 MHz, in phase, and the reset copy crosses from ``reg_clk`` to ``clk``.
+100 MHz, in phase, and the scan chain that begins on the ``reg_clk`` flops
+goes on to flops of ``clk``.
 
 The top balances its clocks to the mean arrival at the block's port
 registers. The latencies below are those of run 026 with the sign-off

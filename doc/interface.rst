@@ -53,7 +53,7 @@ Port               Dir   Width  Clock     Function
 ``mem_rsp_last``   in    1      clk       Last beat of the response
 ``mem_rsp_data``   in    256    clk       Response beat data
 ``mem_rsp_credit`` out   1      clk       One response-beat credit returned
-``reg_clk``        in    1      .         Register port clock, 250 MHz
+``reg_clk``        in    1      .         Register port clock, at most 250 MHz
 ``reg_rst_n``      in    1      async     Register port reset, active low
 ``reg_req``        in    1      reg_clk   Access request, four-phase
 ``reg_write``      in    1      reg_clk   1 for a write, 0 for a read
@@ -80,9 +80,12 @@ without a transfer. ``quad_ready`` does not depend combinationally on
 
 ``quad_ready`` is 0 while the core reset is active, during the tag sweep that
 follows it (256 cycles, section 7.1), and while a register access that needs
-the pipeline drained is in progress (section 5.3). For such an access it
-stays 0 after ``reg_ack`` rises until the core has seen ``reg_req`` fall. It
-is otherwise 1 whenever
+the pipeline drained is in progress (section 5.3). For such an access, the
+last quad can be taken at the fourth ``clk`` edge after the ``reg_clk`` edge
+that samples ``reg_req`` at 1, and ``quad_ready`` stays 0 after ``reg_ack``
+rises until the third ``clk`` edge after the ``reg_clk`` edge that samples
+``reg_req`` at 0; each is one ``clk`` cycle later where a synchronizer takes
+a cycle more. It is otherwise 1 whenever
 the quad FIFO has a free entry for the word, whatever the state of
 ``mask_ready``.
 
@@ -297,9 +300,10 @@ the pipeline or flushes the cache takes as long as that work.
 5.2 Register map
 ----------------
 
-Addresses are byte addresses of 32-bit registers. A read of an unmapped
-address returns 0, a write to it or to a read-only register is acknowledged
-and has no effect, and address bits 1:0 are ignored.
+Addresses are byte addresses of 32-bit registers. A read of COMMAND or of an
+unmapped address returns 0, a write to an unmapped address or to a read-only
+register is acknowledged and has no effect, and address bits 1:0 are
+ignored.
 
 =======  ===========  ======  ===========  ==================================
 Address  Name         Access  Reset        Function
@@ -323,9 +327,9 @@ CONTROL    3      Depth write enable, reset 1
 CONTROL    31:4   Read as 0
 COMMAND    0      Write 1 to flush; a write of 0 does nothing
 STATUS     0      The tag sweep after the core reset has ended
-STATUS     1      Idle: no accepted quad without its mask, no refit,
-                  eviction, fill or write-back in progress and no request
-                  beat waiting
+STATUS     1      Idle: the tag sweep has ended, no accepted quad without
+                  its mask, no refit, eviction, fill or write-back in
+                  progress and no request beat waiting
 =========  =====  =========================================================
 
 The counters and CONTROL are cleared by the core reset only. QUAD_COUNT
@@ -443,11 +447,16 @@ had already reached ``clk`` may take effect or not; the outcome is free. A
 read returns nothing. The quad flow, the memory port and the registers are
 not affected. A request raised from the first cycle after the reset ends is
 accepted and completes normally, after the core side has finished any access
-that the reset abandoned.
+that the reset abandoned. The requester may lower ``reg_req`` while
+``reg_rst_n`` is low. A request still high when the reset ends is a new
+access.
 
 7.3 Both resets
 ---------------
 
 Both resets together, in either order and with any overlap, give the state of
 both sections above. Each reset may start in any cycle of an access, of a
-quad transfer or of a memory burst.
+quad transfer or of a memory burst. Applied together at power-up, from any
+state, they leave no register access to be carried out: CONTROL holds its
+reset value, and the first access requested after them is the first that is
+carried out, acknowledged as in section 5.1.

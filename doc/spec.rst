@@ -681,13 +681,14 @@ level handshake, with a two-stage synchronizer in each direction:
 Only a rising level starts an access, and both levels are 0 after the
 register-port reset, so no access is ever repeated by a reset. A read is
 carried out in the ``clk`` cycle after it is accepted, and ``reg_ack`` rises
-after the fourth ``reg_clk`` edge that samples ``reg_req`` at 1.
+after the fourth ``reg_clk`` edge that samples ``reg_req`` at 1, or the fifth
+where a synchronizer takes a cycle more.
 
 A CONTROL write and a write of 1 to COMMAND raise ``hold_quads``, which
 holds ``quad_ready`` at 0. The settings unit then waits 4 cycles, because the
 core's idle signal is registered up to three times behind the input stage,
-and then waits for the core to be idle. The core is idle when no quad is
-between I0 and W, the replay buffer and the mask queue are empty, no refit,
+and then waits for the core to be idle. The core is idle when the tag sweep
+has ended, no quad is between I0 and W, the replay buffer and the mask queue are empty, no refit,
 fill, eviction or write-back is running and the memory port has nothing left
 to send. A CONTROL write then updates the register at that edge and raises
 done. A flush raises ``flush_request``, the tile sequencer runs the flush
@@ -706,8 +707,8 @@ Signal                             Scheme
 =================================  =========================================
 Request level to ``clk``           Two-stage synchronizer
 Done level to ``reg_clk``          Two-stage synchronizer
-Synchronized ``reg_rst_n`` to      Two-stage synchronizer, fed directly
-``clk``                            by the last stage on ``reg_clk``
+``reg_rst_n`` to ``clk``            Two-stage synchronizer on ``clk``, fed
+                                   by the input itself
 Captured write, address and data   Qualified by the synchronized request
 Done read data                     Qualified by the synchronized done
 =================================  =========================================
@@ -717,8 +718,9 @@ Done read data                     Qualified by the synchronized done
 
 Every flop has a synchronous reset or none, because the kit's scan flops
 have no asynchronous reset. Only control state is reset. Each reset input is
-asynchronous and passes a two-stage synchronizer in its own domain
-(``rst_n`` on ``clk``, ``reg_rst_n`` on ``reg_clk``). A domain is in reset
+asynchronous and passes a two-stage synchronizer in each domain that it
+resets (``rst_n`` on ``clk``; ``reg_rst_n`` on ``reg_clk`` for the register
+port and on ``clk`` for the settings unit's handshake state). A domain is in reset
 while its synchronized reset is active, and no port of that domain accepts or
 presents a transfer then, because each transfer output is gated by the
 inverted synchronized reset. Nothing starts or completes in a cycle of
@@ -741,11 +743,23 @@ Cycles    Part of the minimum length
 One active cycle covers the pipeline, the credit counters, the start of the
 tag sweep and the execution of a register access, because each of them is
 held in control flops that clear in one cycle of active reset. For ``rst_n``
-the minimum is 4 ns. For ``reg_rst_n`` it is 16 ns, which is 16 ``clk``
-cycles of register-port reset and covers the two ``clk`` cycles that its
-copy on ``clk`` needs to pass the synchronizer there. Both resets must be
+the minimum is 4 ns. For ``reg_rst_n`` it is 16 ns. The register port is
+then in reset from 2 to 3 ``reg_clk`` cycles after the fall, at least one
+``reg_clk`` cycle before the rise, and the settings unit's copy on ``clk``
+lasts until 2 to 3 ``clk`` cycles after the rise, so the request level that
+the settings unit sees is 0 before its copy ends. Both resets must be
 applied at power-up, because the core reset does not initialize the
 handshake.
+
+At power-up the handshake state on both sides is arbitrary until the
+register-port reset has cleared it. The settings unit's synchronizer of
+``reg_rst_n`` is as deep as the core reset's, so when the two resets overlap,
+in either order, its copy is active by the second ``clk`` cycle after the
+core reset ends, however the stages resolve. The settings unit starts no
+access in a cycle of core reset, in the cycle after it, or while its copy of
+the register-port reset is active. No access is therefore carried out from
+state that neither reset has defined, and the first access carried out is
+the first one requested.
 
 What each reset clears is listed below. The outcome at the ports is that of
 ZROP interface, section 7.
@@ -761,9 +775,9 @@ Reset          Clears
                execution of a register access (hold, settle, drain and
                flush request)
 ``reg_rst_n``  The ``reg_clk`` side of the handshake and ``reg_ack``, and
-               through its copy on ``clk`` the settings unit's handshake
-               state (active access, done level, hold after done, read
-               data)
+               through its own synchronizer on ``clk`` the settings unit's
+               handshake state (active access, done level, hold after
+               done)
 =============  ============================================================
 
 A core reset alone keeps the handshake state. An access that was captured
@@ -774,8 +788,10 @@ value that it wrote is returned to its reset value by the reset. At the
 ports the two cases are divided by the ``clk`` edge at which the access
 completes, 2 to 3 ``reg_clk`` cycles before ``reg_ack`` rises.
 
-A register-port reset alone clears the ``reg_clk`` side at once, and the
-settings unit clears its handshake state 2 to 3 ``clk`` cycles later. A
+A register-port reset alone clears the ``reg_clk`` side 2 to 3 ``reg_clk``
+cycles after ``reg_rst_n`` falls, and the settings unit clears its handshake
+state 2 to 3 ``clk`` cycles after the fall and keeps it clear until 2 to 3
+``clk`` cycles after the rise. A
 drain or a flush already running is finished and takes effect, but done is
 not raised, and ``hold_quads`` stays at 1 until it has finished. A request
 raised from the first ``reg_clk`` cycle after the reset is accepted once that
@@ -1026,8 +1042,8 @@ The ``reg_clk`` tree has a BUFx16f at its pin, a chain of BUFx4f delay
 buffers, one root and a leaf buffer for each cluster of the register port's
 flops. The chain is lengthened until the mean arrival of ``reg_clk`` is
 within half a chain stage of that of ``clk`` at SS, because in ``shift``
-mode both clocks are in phase and the reset copy crosses from ``reg_clk``
-to ``clk``.
+mode both clocks are in phase and the scan chain that begins on the
+``reg_clk`` flops goes on to flops of ``clk`` (section 9).
 
 Clock nets that drive only tree buffers are the trunks. They carry the
 double-spacing rule on M6 and M7 and are routed on those layers. Clock wire
