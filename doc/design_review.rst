@@ -14,8 +14,9 @@ is a change of architecture. Rows R16 to R18 came from the layout of release
 Rows R26 to R33 came from a reading of the 1.1 GHz grade's plan
 (specification, section 13) against its limits, before its first full run,
 by a reader who wrote none of the plan, and row R34 from that run. Rows
-R35 and R36 came from tracing that run's two layout misses (run 033). No
-requirement was eased.
+R35 and R36 came from tracing that run's two layout misses (run 033), and
+row R37 from a four-state simulation of power-up with both resets at their
+minimum lengths. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +369,16 @@ requirement was eased.
        to corner with a widened V1 keep-out around the other cut. The scan
        finds the one pair on run 030 and none on release 1.2's layout.
      - Runs 033 and 034, sign-off's ``drc`` and the stage's count
+   * - R37
+     - At power-up with both resets overlapping, the core reset could end
+       before the register-port reset reached ``clk``, whose copy came
+       through two ``reg_clk`` and then two ``clk`` stages. In between, the
+       settings unit could start an access from its unreset handshake
+       state or accept the register port's unreset request level, and the
+       execution, cleared by the core reset only, ran a CONTROL write, a
+       drain or a flush that nobody requested.
+     - High
+     - The settings unit synchronizes ``reg_rst_n`` on ``clk`` itself, in
+       two stages like the core reset, and starts no access in the cycle
+       after the core reset or while that copy is active.
+     - ``make reset-x`` (seven power-up cases at both ``LANES`` values)

@@ -161,18 +161,24 @@ Starting utilization            52.1% over the L (target 52%)
 ========
 
 Both resets are asynchronous, active low, and synchronized by two stages in
-their own domain. Each must be held low for at least 4 cycles of its own
-clock, counted as two synchronizer stages, one active cycle and one cycle of
-margin. Both must be applied at power-up, because the core reset does not
-initialize the register handshake.
+each domain that they reset: ``rst_n`` on ``clk``, ``reg_rst_n`` on
+``reg_clk`` and, for the core side of the register handshake, on ``clk``.
+Each must be held low for at least 4 cycles of its own clock, counted as two
+synchronizer stages, one active cycle and one cycle of margin. Both must be
+applied at power-up, because the core reset does not initialize the register
+handshake. Applied together, in either order and with any overlap, they
+leave no register access to be carried out, and the first access requested
+after them is the first carried out.
 
 ==============  ===========  ==============  =========================================
 Reset           Clock        Minimum low     Note
 ==============  ===========  ==============  =========================================
 ``rst_n``       ``clk``      4 ns            Shared with the depth cache on the
                                              memory port
-``reg_rst_n``   ``reg_clk``  16 ns           Also covers its copy's two ``clk``
-                                             synchronizer stages
+``reg_rst_n``   ``reg_clk``  16 ns           Also synchronized on ``clk``, where
+                                             it must last one ``reg_clk`` cycle
+                                             longer than the ``reg_clk`` side
+                                             needs to clear
 ==============  ===========  ==============  =========================================
 
 After a core reset both ends of the memory port's credit link start from
