@@ -1290,7 +1290,12 @@ control survivor described in the project's run records. The outline of
 section 10.1 was derived from this RTL's scan netlist.
 
 A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit, and coverage runs in CI from freeze on.
+test, named in its commit, and coverage runs in CI from freeze on. One such
+change was made, at commit 0a9fb18: the settings unit synchronizes
+``reg_rst_n`` on ``clk`` itself and starts no access in the cycle after the
+core reset or while that copy is active (section 8.4, design review row
+R37), found failing by the four-state reset simulation at power-up. It adds
+one flop and leaves the outline, the pins and the macros as they were.
 
 12.6 Releases
 -------------
@@ -1334,7 +1339,7 @@ is therefore released unsigned, with that item in ``signoff/pending``.
 13.1 Targets
 ------------
 
-The 1.1 GHz grade is the frozen RTL of section 12.5 in the frozen outline of
+The 1.1 GHz grade is the RTL of section 12.5 in the frozen outline of
 section 10.1, with the pin order and the 13 macros of release 1.2. Only the
 core clock and the port budgets that follow it differ from the 1.0 GHz
 grade. Every other target of section 1.1 holds unchanged and is measured
