@@ -18,16 +18,16 @@ zrop,wire_length_um,858414
 zrop_1100,bench_refit_loop_cycles,35
 zrop_1100,bench_rewrite_cycles_per_kquad,1999
 zrop_1100,bench_test_cycles_per_kquad,1999
-zrop_1100,cell_area_um2,12919.8
+zrop_1100,cell_area_um2,12859.2
 zrop_1100,core_area_um2,60105.8
 zrop_1100,die_area_um2,60163.5
-zrop_1100,excepted_endpoints,104
+zrop_1100,excepted_endpoints,108
 zrop_1100,exceptions,14
-zrop_1100,hold_slack_ns,0.008398
+zrop_1100,hold_slack_ns,0.008095
 zrop_1100,max_delays_ns,1.909
 zrop_1100,period_ns,0.909
-zrop_1100,power_mw,89.3523
-zrop_1100,setup_slack_ns,0.001277
-zrop_1100,synth_cells,86607
-zrop_1100,timed_endpoints,63058
-zrop_1100,wire_length_um,864811
+zrop_1100,power_mw,89.3221
+zrop_1100,setup_slack_ns,0.003219
+zrop_1100,synth_cells,86641
+zrop_1100,timed_endpoints,63026
+zrop_1100,wire_length_um,857735
