@@ -342,10 +342,10 @@ minimum lengths. No requirement was eased.
        Yosys reads it and on both netlists stop so, and on the RTL they
        stop at 0.8, 0.9, 0.95 and 1.1 ns, before any output is compared.
      - High
-     - None in the project: the testbench is locked. The range cases need
-       a search that always finds the plane, a change to the lock. The
-       grade's ``mutants`` and ``gatesim`` stay open until then.
-     - Run 030, sign-off's ``mutants`` and ``gatesim``
+     - In the lock. The testbench's search now ends in a fixed sweep of
+       slopes when the random draws find no plane, and the project holds
+       the lock's copy.
+     - Runs 030 and 037, sign-off's ``mutants`` and ``gatesim``
    * - R35
      - The ECO's electrical repair judges a net by its own wire estimate.
        The grade's scan-enable net of 59 clock-gate pins, buffered by that

@@ -14,12 +14,14 @@ render backend. Its outline is an L whose notch in the upper right holds the
 color backend's blend block. The port-level behaviour is given in ZROP
 interface, and the design in ZROP specification.
 
-Every figure in these notes was measured on the routed layout of run 027,
-the release run of 1.2 (``make signoff`` from a clean checkout, which also
-builds the views and runs the project's own checks). That layout is byte
-for byte the one of run 026, the release run of 1.1, so a figure that
-names run 026 holds for both. The layout passed its sign-off checks, and
-the known weaknesses that remain are listed in section 12.
+Every figure in these notes was measured on the routed layout of run 036,
+built by the flow of commit fd1b580 from a clean checkout with an empty
+build folder, and the figures of the 1.1 GHz grade in section 13 on the
+layout of run 037, built the same way beside it. Run 036 is the first
+layout of the RTL in which ``reg_rst_n`` also has its own synchronizer on
+``clk`` (section 5). Its views were built and read back and the project's
+own checks were run on it. The layout passed sign-off, and the known
+weaknesses that remain are listed in section 12.
 
 The main data of the block are given below.
 
@@ -34,7 +36,7 @@ Supply layers           VDD and VSS straps on M8 and M9
 Clocks                  ``clk`` 1.0 GHz, ``reg_clk`` 250 MHz, asynchronous
 Modes                   ``func`` and ``shift``
 Macros                  13 fakeram macros, all inside the L
-Instances               95,513 without taps and fillers, 786,457 with them
+Instances               94,759 without taps and fillers, 787,580 with them
 ======================  ====================================================
 
 2 Outline and notch
@@ -94,7 +96,7 @@ The register port's group includes ``reg_clk`` and ``reg_rst_n``, and the scan
 group ``scan_en``. The full list follows. It is the pin order file, which is
 generated from the floorplan database and from which both the floorplan and
 the LEF abstract draw their pins, so the list, the layout and the abstract
-agree pin for pin (section 10). The floorplan check of run 026
+agree pin for pin (section 10). The floorplan check of run 036
 (check-floorplan) found every group on its edge and within its range.
 
 .. include:: ../flow/pin_order.txt
@@ -104,12 +106,12 @@ agree pin for pin (section 10). The floorplan check of run 026
 ========
 
 ``clk`` enters on the bottom edge at x = 133.404 um. A port buffer drives the
-trunk to the root at (152.5, 90.6) um, and a three-level H-tree on M6 and M7
-reaches 576 leaf drivers: 416 clock gates and their copies, 147 buffers for
+trunk to the root at (154.8, 89.4) um, and a three-level H-tree on M6 and M7
+reaches 571 leaf drivers: 412 clock gates and their copies, 146 buffers for
 the ungated flops and 13 SRAM buffers, each SRAM buffer within 5 um of its
-pin. Twelve leaf drivers, 9 gates and 3 buffers, whose routed clock pins saw
+pin. Twelve leaf drivers, 11 gates and 1 buffer, whose routed clock pins saw
 over 50 ps at TT were split in two by location after routing, so 24 of the
-576 are halves. ``reg_clk`` enters on the left edge at y = 105.564 um. Its
+571 are halves. ``reg_clk`` enters on the left edge at y = 105.564 um. Its
 port buffer feeds a chain of 11 delay buffers and then a short tree, so
 that its registers are clocked with the mean arrival of ``clk``. The chain
 is needed in ``shift``, where both pins are driven by one tester clock at
@@ -117,40 +119,45 @@ is needed in ``shift``, where both pins are driven by one tester clock at
 goes on to flops of ``clk``.
 
 The top balances its clocks to the mean arrival at the block's port
-registers. The latencies below are those of run 026 with the sign-off
-derates and parasitics, measured from the clock pin as the mean of early and
-late arrival. Sign-off drives the pin through a BUFx4. The model's clock
-tree paths give the earliest and latest register at a 10 ps edge, with the
-block's derates (0.95 early, 1.05 late).
+registers. The latencies below are those of run 036's sign-off timing,
+with its derates and parasitics, measured from the clock pin as the mean
+of early and late arrival. Sign-off drives the pin through a BUFx4. The
+port registers are the 1,853 registers of ``clk`` and the 46 of
+``reg_clk`` that capture from an input or launch to an output. The
+model's clock tree paths give the earliest and latest register at a 10 ps
+rising edge, with the block's derates (0.95 early, 1.05 late). The mean
+over all registers at an ideal edge was not measured again on run 036,
+since it needs a timing session of its own.
 
 =======  ======  ======================  ====================  =========================
 Clock    Corner  Mean, port registers,   Mean, all registers,  Model clock tree path,
-                 BUFx4 (ps)              ideal edge (ps)       min to max (ps)
+                 BUFx4 (ps)              BUFx4 (ps)            min to max (ps)
 =======  ======  ======================  ====================  =========================
-clk      SS      248.4                   238.9                 187.6 to 291.1
-clk      TT      187.4                   181.3                 142.6 to 221.8
-clk      FF      153.7                   149.3                 117.3 to 185.0
-reg_clk  SS      259.9                   250.2                 233.6 to 272.0
-reg_clk  TT      190.2                   184.2                 172.5 to 201.1
-reg_clk  FF      149.9                   145.3                 136.7 to 159.2
+clk      SS      252.8                   246.5                 185.0 to 292.1
+clk      TT      191.9                   186.4                 140.9 to 223.0
+clk      FF      158.3                   153.4                 116.0 to 185.3
+reg_clk  SS      257.8                   258.3                 231.8 to 270.8
+reg_clk  TT      188.9                   189.1                 171.1 to 200.3
+reg_clk  FF      149.0                   149.0                 135.6 to 158.8
 =======  ======  ======================  ====================  =========================
 
 Insertion, skew and port skew meet their limits at every corner, and the
 clock-pin slew meets its limit at TT.
 
 The project's own checks on the same layout gave the clock and yield
-figures below, on OpenRCX parasitics of the routed database.
+figures below, on OpenRCX parasitics of the routed database. Their means,
+from which skew is counted, are taken over all registers of a clock.
 
 ==============================  ===========================================
-Check                           Run 026
+Check                           Run 036
 ==============================  ===========================================
-Insertion, SS / TT / FF         298.9 / 225.9 / 187.5 ps (limit 350 ps)
-Skew over all sinks             71.3 / 55.5 / 48.8 ps (limit 80 ps)
-Port-register skew, ``clk``     26.4 / 19.8 / 17.4 ps (limit 50 ps)
-Clock-pin slew at TT            57.4 ps (limit 60 ps)
-Non-leaf clock wire on M6, M7   92.2% of 2,309 um (at least 90%)
+Insertion, SS / TT / FF         299.9 / 227.0 / 187.8 ps (limit 350 ps)
+Skew over all sinks             74.5 / 58.3 / 50.3 ps (limit 80 ps)
+Port-register skew, ``clk``     25.5 / 21.2 / 19.0 ps (limit 50 ps)
+Clock-pin slew at TT            49.9 ps (limit 60 ps)
+Non-leaf clock wire on M6, M7   94.4% of 2,318 um (at least 90%)
 Clock trunks                    41 of 41 at double spacing
-Padding                         every one of 18,005 padded cells keeps its
+Padding                         every one of 18,009 padded cells keeps its
                                 empty site
 Reserved M7 tracks              no shape on any of the 1,092
 SLVT share                      0.0% (at most 25%)
@@ -215,13 +222,13 @@ The crossings between ``reg_clk`` and ``clk`` inside the block are bounded to
 1000 ps with no hold check. In ``shift`` every port has 4000 ps against a
 10 ns clock on both pins, and ``scan_en`` has 4000 ps against ``clk``.
 
-The reference pins of run 027's hand-off SDC are listed below.
+The reference pins of run 036's hand-off SDC are listed below.
 
 =======  ===========  ======================================================
 Mode     Clock        Reference pin
 =======  ===========  ======================================================
-both     ``clk``      ``u_plane_fitter/written[20]$_SDFF_PP0_/CLK``
-both     ``reg_clk``  ``u_reg_port/reg_rdata[24]$_DFFE_PP_/CLK``
+both     ``clk``      ``u_replay_buffer/g_entry[0].entry[387]$_DFF_P_/CLK``
+both     ``reg_clk``  ``u_reg_port/request_address[3]$_DFFE_PP_/CLK``
 =======  ===========  ======================================================
 
 7 Power
@@ -245,11 +252,12 @@ the layout.
 The chip is taken to feed the block from bumps at a 50 um pitch for each
 rail with 16 um pads, 21 for VDD and 16 for VSS over the L. Each feed is the
 length of M9 strap under a pad, not a point. The static drop at TT is given
-below at the power of the sign-off workload, 83.7 mW in all, with about
-4.9 mW in each SRAM (an estimate, since the fakeram views are typical only).
-The limit of 3% is the block's drop from the bumps, and what remains of it is
-the share left to the top. The worst point of both nets lies at the tag
-macro, ``u_header_cache/u_tags/u_ram``, near (101.2, 107.0) um.
+below at the power of the sign-off workload in run 036, 83.8 mW in all,
+with about 4.9 mW in each SRAM (an estimate, since the fakeram views are
+typical only). The limit of 3% is the block's drop from the bumps, and what
+remains of it is the share left to the top. The worst point of both nets
+lies at the tag macro, ``u_header_cache/u_tags/u_ram``, at (101.2, 107.1) um
+on VDD and (101.2, 106.7) um on VSS.
 
 =====  ================  ===========  ================
 Net    Drop              Limit        Left to the top
@@ -266,15 +274,15 @@ of block wiring for chip routing over the block: the track centres lie at
 x = 0.208 + 0.256 k um, 1,092 across the box. Over the L the abstract's M7
 obstruction is open 0.048 um either side of each such centre, as far as the
 edges of the block's wires on the neighbouring tracks, so a 0.032 um top
-wire on a reserved track keeps the layer's spacing. In run 026 the yield
-check (check-yield) found none of the 13,248 M7 shapes on a reserved track
+wire on a reserved track keeps the layer's spacing. In run 036 the yield
+check (check-yield) found none of the 12,328 M7 shapes on a reserved track
 and every other yield rule met: each padded cell has its empty site, and
 all 41 clock trunks keep twice the minimum spacing on M6 and M7.
 
 9 Scan
 ======
 
-The block has full scan in 16 chains of 901 to 902 flops each (14,429 flops
+The block has full scan in 16 chains of 901 to 902 flops each (14,430 flops
 in all), stitched by placement. The flops of ``reg_clk`` are at the head of
 chain 0, behind a lockup latch that holds their last bit for the ``clk``
 flops. No chain ends on the first stage of a synchronizer.
@@ -288,7 +296,7 @@ Port            Direction  Use
 ==============  =========  ===============================================
 
 While ``scan_en`` is 1 every clock gate is open and no macro is written. The
-shift simulation of run 026 (scan-shift) passed a pattern through all 16
+shift simulation of run 036 (scan-shift) passed a pattern through all 16
 chains.
 
 10 Hand-off views
@@ -323,24 +331,22 @@ order. Sign-off's rebuilt check compares each committed file with the one
 just built. The LEF, SDC and pin order files must match word by word, and
 a Liberty figure may differ from the built one by 1%, or by 0.5 ps in a
 timing table. The GDS, the netlists and the SPEF files are not committed
-and stay built by ``make views``. Their sha256 sums in run 027 are listed below.
+and stay built by ``make views``. Their sha256 sums in run 036 are listed below.
 
 ==================  ================================================================
 File                sha256
 ==================  ================================================================
-``zrop.gds``        8c6c67213cd3eb5ac590c564a40bb6dbaf2dbb4ed818459941960a050e9a474f
-``zrop.v``          5d106e53fd55c06e4c558599ba6224aab47a1b0ed629eab8cfc7f7f0202d7909
-``zrop_pg.v``       70d01ccaa1831d61f9c779017e3ed9497b3767cec59c118165fd1b2f4af44d99
-``zrop_SS.spef``    f2e0c943133e0a11a4ae801be2e8821a51ee2c6ca6ef186756ec92fad06556d2
-``zrop_TT.spef``    f2e0c943133e0a11a4ae801be2e8821a51ee2c6ca6ef186756ec92fad06556d2
-``zrop_FF.spef``    f2e0c943133e0a11a4ae801be2e8821a51ee2c6ca6ef186756ec92fad06556d2
+``zrop.gds``        8c0f97cf1be42adb07f6b039f20957ce6632570db538197c6135a7f68adaef5a
+``zrop.v``          c92be649996a24009844c7013e12287fb368a53ebea19e2576c23e0c5cb08e28
+``zrop_pg.v``       287bd3a25976f92dd7fd2eb4579bfe1e6be565932041ad644cae9ba19f1ea710
+``zrop_SS.spef``    c8b181371d251e82859e289934a1b03aa19e55ee61fae66a99e771e5920a4ea8
+``zrop_TT.spef``    c8b181371d251e82859e289934a1b03aa19e55ee61fae66a99e771e5920a4ea8
+``zrop_FF.spef``    c8b181371d251e82859e289934a1b03aa19e55ee61fae66a99e771e5920a4ea8
 ==================  ================================================================
 
 The GDS and the SPEF files carry the time they were written, in the
 GDS library and cell headers and in the SPEF ``*DATE`` line, so a rebuild
-of the same layout gives other sums. Against run 026, whose layout run 027
-repeats, the GDS differed only in those header dates, the SPEF only in its
-``*DATE`` line, and the netlists not at all. The three SPEF files are one
+of the same layout gives other sums. The three SPEF files are one
 extraction, as described below, so their sums are equal.
 
 The GDS is the final stream, with the kit's layer map and every cell kept as
@@ -349,7 +355,7 @@ merges it at the chip. The netlist without supply pins leaves out taps and
 fillers, and the one with supply pins, which is the one for LVS, keeps them.
 The parasitics are extracted with the sign-off rules (the kit's single rule
 set and sign-off's cut resistances), so the three files are the same, and
-SS matches sign-off's extraction of run 026 net for net (97,915 nets, each
+SS matches sign-off's extraction of run 036 net for net (97,161 nets, each
 with the same total capacitance).
 
 Each timing model is written in its own session with one corner loaded,
@@ -365,29 +371,30 @@ The kit's clock gates pass no rising clock edge in OpenSTA while their test
 enable is held at 1, because a held enable disables the gate's
 unconditional rising arc. The test enable of each gate is therefore left
 free and is timed against the port's input delay, so a top reading this
-SDC in OpenSTA times every register of the block. Its figures differ from
-sign-off's by at most 2.8 ps of hold slack, since one reference register
-serves all three corners where sign-off takes the nearest one at each.
+SDC in OpenSTA times every register of the block. At SS its figures differ
+from sign-off's by at most 0.8 ps of hold slack in run 036, since one
+reference register serves all three corners where sign-off takes the
+nearest one at each.
 
 The abstract is a CLASS BLOCK macro of the box's size. Its signal pins are
 drawn from the pin order and checked against the database, and its
 obstructions cover the L on M1 to M9 except the reserved M7 openings.
 
-The read-back of run 027 gave the following results.
+The read-back of run 036 gave the following results.
 
 ==================  ==========================================================
 View                Result
 ==================  ==========================================================
-GDS                 one top cell, 786,457 instances equal to the DEF's
+GDS                 one top cell, 787,580 instances equal to the DEF's
                     components, every cell but the fakeram macros drawn,
                     metal, via and pin layers of the kit's map present
-Netlist             both link, 95,513 and 786,457 instances, 1,274 ports
+Netlist             both link, 94,759 and 787,580 instances, 1,274 ports
 Parasitics          every driver with a load annotated
 Constraints         both modes leave no register unclocked and no endpoint
-                    unconstrained. ``func`` gives setup +8.0 ps and hold
-                    +32.1 ps at SS, where sign-off gave +8.0 ps and
-                    +32.1 ps, and ``shift`` setup +655.6 ps and hold
-                    +17.7 ps, where sign-off gave +655.2 ps and +14.9 ps
+                    unconstrained. ``func`` gives setup +5.8 ps and hold
+                    +26.8 ps at SS, where sign-off gave +5.8 ps and
+                    +27.6 ps, and ``shift`` setup +646.9 ps and hold
+                    +26.8 ps, where sign-off gave +646.6 ps and +27.6 ps
 Timing model        every port present in each of the six models, VDD and
                     VSS as supply pins only, and the model check passed at
                     each corner (section 11)
@@ -396,7 +403,7 @@ LEF abstract        size, every pin and both supplies equal to the layout,
                     open, placed as an instance
 Pin order           the routed block's pins equal the committed pin order,
                     and the pins drawn from it on the floorplan database of
-                    run 027 equal that database's 1,274 pins in layer,
+                    run 036 equal that database's 1,274 pins in layer,
                     shape and status
 ==================  ==========================================================
 
@@ -432,9 +439,10 @@ are not applied a second time.
     set_timing_derate -late  1.0 -cell_delay -cell_check [get_cells u_zrop]
 
 Without the instance derate the model is pessimistic by about 5% of the
-paths behind it, up to 43 ps at SS. Every corner loaded in one session
-with ``-min`` and ``-max`` per corner stopped OpenSTA 3.1.0 with a crash, so
-the corners are timed in sessions of their own.
+paths behind it. The largest such excess was not measured again on run
+036, since it needs a timing session of its own. Every corner loaded in
+one session with ``-min`` and ``-max`` per corner stopped OpenSTA 3.1.0
+with a crash, so the corners are timed in sessions of their own.
 
 11.2 Arcs and conditions
 ------------------------
@@ -445,8 +453,9 @@ capture it: the ``reg_*`` ports on ``reg_clk``, the others on ``clk``.
 ``shift``, and has arcs to both clocks. ``scan_in[0]`` relates to
 ``reg_clk`` only, because chain 0 starts with the ``reg_clk`` flops.
 ``rst_n`` and ``reg_rst_n`` reach synchronizer inputs and carry setup and
-hold arcs, and the top keeps the block's bound of 1000 ps without a hold
-check for them (section 6). ``reg_addr[1:0]`` and ``reg_wdata[31:4]`` have
+hold arcs, ``reg_rst_n`` to both clocks since it is synchronized on each,
+and the top keeps the block's bound of 1000 ps without a hold check for
+them (section 6). ``reg_addr[1:0]`` and ``reg_wdata[31:4]`` have
 no load inside the block and no arcs.
 
 Constraint arcs are tables over the clock pin's ramp and the data pin's
@@ -468,74 +477,67 @@ times and the latest and earliest clock-to-output at two points of the
 tables (clock ramp, data ramp and load of 10 ps, 10 ps and 5 fF, and of
 40 ps, 40 ps and 20 fF) and fails on any optimistic figure or on pessimism
 over 20 ps. Figures between table points are interpolated and are not
-compared. The table below sums up run 027 by interface at the first point,
-with the model and then the routed block for the worst bit of each group.
-The worst bit is the longest setup, hold or latest clock-to-output, or the
-earliest change.
+compared. The table below sums up run 036 by interface at the first point,
+with the model and then the routed block for the worst bit of each group
+at each corner. The worst bit is the longest setup, hold or latest
+clock-to-output, or the earliest change. The bit named is the worst at SS,
+and at TT or FF another bit of the same group may be the worst.
 
 ================  ===========  =======  =====  ======================  =================  =================  =================
 Interface         Clock        Figure   Bits   Worst bit at SS         SS (ps)            TT (ps)            FF (ps)
 ================  ===========  =======  =====  ======================  =================  =================  =================
-mask output       ``clk``      setup    1      ``mask_ready``          240.02 / 240.01    167.28 / 167.27    128.71 / 128.71
-mask output       ``clk``      hold     1      ``mask_ready``          120.44 / 120.43    104.07 / 104.07    93.84 / 93.84
-mask output       ``clk``      late     41     ``mask_valid``          804.66 / 804.65    623.24 / 623.23    517.75 / 517.74
-mask output       ``clk``      early    41     ``mask_data[4]``        392.78 / 392.79    285.17 / 285.17    223.85 / 223.86
-memory request    ``clk``      setup    1      ``mem_req_credit``      -43.11 / -43.12    -54.93 / -54.94    -54.89 / -54.90
-memory request    ``clk``      hold     1      ``mem_req_credit``      141.20 / 141.20    123.66 / 123.65    113.30 / 113.30
-memory request    ``clk``      late     282    ``mem_req_valid``       615.54 / 615.53    453.83 / 453.82    362.58 / 362.57
-memory request    ``clk``      early    282    ``mem_req_data[24]``    363.70 / 363.71    264.47 / 264.48    208.03 / 208.04
-memory response   ``clk``      setup    258    ``mem_rsp_data[71]``    10.99 / 10.98      -12.69 / -12.70    -25.15 / -25.15
-memory response   ``clk``      hold     258    ``mem_rsp_data[232]``   151.52 / 151.52    126.45 / 126.44    113.99 / 113.98
-memory response   ``clk``      late     1      ``mem_rsp_credit``      601.48 / 601.47    445.86 / 445.85    358.91 / 358.91
-memory response   ``clk``      early    1      ``mem_rsp_credit``      361.52 / 361.53    264.05 / 264.06    208.35 / 208.36
-quad input        ``clk``      setup    577    ``quad_valid``          198.58 / 198.58    139.74 / 139.73    108.46 / 108.46
-quad input        ``clk``      hold     577    ``quad_data[564]``      146.65 / 146.65    126.20 / 126.20    114.31 / 114.31
-quad input        ``clk``      late     1      ``quad_ready``          708.56 / 708.55    553.34 / 553.34    466.56 / 466.56
-quad input        ``clk``      early    1      ``quad_ready``          432.02 / 432.02    315.46 / 315.46    249.85 / 249.86
-register port     ``reg_clk``  setup    12     ``reg_req``             -21.23 / -21.24    -29.08 / -29.09    -27.88 / -27.89
-register port     ``reg_clk``  hold     12     ``reg_req``             191.75 / 191.75    146.62 / 146.61    117.78 / 117.77
-register port     ``reg_clk``  late     33     ``reg_ack``             495.21 / 495.21    349.18 / 349.17    265.86 / 265.85
-register port     ``reg_clk``  early    33     ``reg_rdata[28]``       369.46 / 369.46    264.91 / 264.91    203.94 / 203.94
-resets            ``reg_clk``  setup    1      ``reg_rst_n``           -173.21 / -173.21  -132.95 / -132.96  -106.46 / -106.47
-resets            ``reg_clk``  hold     1      ``reg_rst_n``           249.51 / 249.51    186.58 / 186.57    148.76 / 148.76
-resets            ``clk``      setup    1      ``rst_n``               -145.27 / -145.28  -115.20 / -115.20  -98.53 / -98.54
-resets            ``clk``      hold     1      ``rst_n``               218.12 / 218.11    169.15 / 169.14    138.86 / 138.86
-scan              ``clk``      setup    16     ``scan_en``             2100.02 / 2100.01  1680.56 / 1680.55  1429.37 / 1429.37
-scan              ``clk``      hold     16     ``scan_en``             236.31 / 236.31    181.30 / 181.29    152.81 / 152.80
-scan              ``reg_clk``  setup    2      ``scan_en``             136.10 / 136.09    103.87 / 103.86    87.89 / 87.88
-scan              ``reg_clk``  hold     2      ``scan_in[0]``          202.41 / 202.40    154.53 / 154.52    126.41 / 126.40
-scan              ``clk``      late     16     ``scan_out[2]``         678.59 / 678.58    498.32 / 498.32    394.85 / 394.84
-scan              ``clk``      early    16     ``scan_out[10]``        420.06 / 420.06    307.20 / 307.21    242.80 / 242.81
+mask output       ``clk``      setup    1      ``mask_ready``          277.72 / 277.71    200.67 / 200.66    160.52 / 160.51
+mask output       ``clk``      hold     1      ``mask_ready``          126.68 / 126.67    105.46 / 105.45    94.59 / 94.58
+mask output       ``clk``      late     41     ``mask_valid``          807.53 / 807.52    616.81 / 616.80    509.29 / 509.29
+mask output       ``clk``      early    41     ``mask_data[16]``       378.15 / 378.15    276.91 / 276.92    218.90 / 218.91
+memory request    ``clk``      setup    1      ``mem_req_credit``      -80.72 / -80.73    -72.12 / -72.13    -67.22 / -67.22
+memory request    ``clk``      hold     1      ``mem_req_credit``      162.90 / 162.89    135.03 / 135.02    118.11 / 118.10
+memory request    ``clk``      late     282    ``mem_req_op[0]``       602.37 / 602.37    428.34 / 428.33    345.26 / 345.25
+memory request    ``clk``      early    282    ``mem_req_data[16]``    364.37 / 364.37    265.04 / 265.05    209.02 / 209.02
+memory response   ``clk``      setup    258    ``mem_rsp_data[39]``    -25.51 / -25.52    -37.24 / -37.25    -43.23 / -43.24
+memory response   ``clk``      hold     258    ``mem_rsp_data[216]``   182.15 / 182.15    143.05 / 143.04    122.61 / 122.60
+memory response   ``clk``      late     1      ``mem_rsp_credit``      616.17 / 616.16    457.91 / 457.90    372.17 / 372.16
+memory response   ``clk``      early    1      ``mem_rsp_credit``      387.43 / 387.44    280.27 / 280.28    218.28 / 218.29
+quad input        ``clk``      setup    577    ``quad_valid``          211.20 / 211.19    148.90 / 148.89    115.63 / 115.62
+quad input        ``clk``      hold     577    ``quad_data[330]``      164.84 / 164.84    137.60 / 137.60    123.26 / 123.25
+quad input        ``clk``      late     1      ``quad_ready``          742.46 / 742.46    581.55 / 581.54    490.32 / 490.31
+quad input        ``clk``      early    1      ``quad_ready``          434.96 / 434.96    323.43 / 323.43    260.42 / 260.43
+register port     ``reg_clk``  setup    12     ``reg_req``             -12.54 / -12.55    -23.40 / -23.41    -23.79 / -23.80
+register port     ``reg_clk``  hold     12     ``reg_req``             187.80 / 187.79    144.42 / 144.42    116.60 / 116.59
+register port     ``reg_clk``  late     33     ``reg_ack``             472.27 / 472.26    334.87 / 334.86    255.72 / 255.72
+register port     ``reg_clk``  early    33     ``reg_rdata[20]``       367.44 / 367.44    262.68 / 262.69    201.62 / 201.63
+resets            ``reg_clk``  setup    1      ``reg_rst_n``           -162.78 / -162.78  -126.61 / -126.62  -101.23 / -101.24
+resets            ``reg_clk``  hold     1      ``reg_rst_n``           240.42 / 240.42    179.60 / 179.59    143.41 / 143.41
+resets            ``clk``      setup    2      ``rst_n``               -142.29 / -142.30  -113.63 / -113.63  -97.81 / -97.82
+resets            ``clk``      hold     2      ``reg_rst_n``           248.35 / 248.35    189.17 / 189.17    156.75 / 156.74
+scan              ``clk``      setup    16     ``scan_en``             2971.23 / 2971.22  2385.09 / 2385.09  2036.75 / 2036.74
+scan              ``clk``      hold     16     ``scan_in[5]``          216.33 / 216.33    155.71 / 155.71    124.23 / 124.23
+scan              ``reg_clk``  setup    2      ``scan_en``             69.13 / 69.12      58.57 / 58.56      52.48 / 52.47
+scan              ``reg_clk``  hold     2      ``scan_en``             172.52 / 172.51    130.51 / 130.50    108.28 / 108.28
+scan              ``clk``      late     16     ``scan_out[1]``         649.58 / 649.57    486.42 / 486.42    389.79 / 389.78
+scan              ``clk``      early    16     ``scan_out[13]``        436.77 / 436.78    316.00 / 316.00    247.14 / 247.15
 ================  ===========  =======  =====  ======================  =================  =================  =================
 
 Over all 1,272 bits, both points and all three corners the model lies 0.00
-to 0.01 ps on the pessimistic side of the block. The model of release 1.1
-fails the same check at SS (run 027): its setup times were up to 33.6 ps
-and its hold times up to 27.4 ps short, and its earliest clock-to-output up
-to 253.4 ps late. The top needs no added margin at the block's pins.
+to 0.01 ps on the pessimistic side of the block. The top needs no added
+margin at the block's pins.
 
 12 Open misses
 ==============
 
-No miss remains open. The sign-off checks of run 027's layout passed, the
+No miss remains open. The sign-off checks of run 036's layout passed, the
 clocks among them, and no row is pending. The goals are met: 1,999 test
 cycles per 1,000 quads against at most 2,000, and a refit loop of 35
 cycles against at most 40. The known weaknesses are listed below with
 their figures.
 
 ================================  =====================================================
-Item                              Figure (run 027)
+Item                              Figure (run 036)
 ================================  =====================================================
-Split clock leaves over 50 ps     57.4 and 51.7 ps at TT (limit 60 ps) on the
-                                  copies split from
-                                  ``u_tile_buffer/u_row_gate/u_icg_copy11`` and
-                                  ``clkbuf_leaf_28``, 16 flops each, because no
-                                  free site lies near their sinks
-Hold at FF                        6.3 ps in ``shift`` from ``scan_in[0]``, against
-                                  10.1 ps in the ECO's own timing
+Hold at FF                        7.0 ps in ``func`` and ``shift`` from
+                                  ``quad_data[330]``, against 10.0 ps in the ECO's
+                                  own timing
 Model between table points        interpolated, not compared by the model check
-Hand-off ``shift`` SDC            hold on port paths up to 2.8 ps above sign-off's
-                                  (section 10)
 ================================  =====================================================
 
 13 The 1.1 GHz grade
@@ -546,16 +548,17 @@ same flow with the core clock at 909 ps (ZROP specification, section 13).
 It keeps the outline, the notch, the pin order, the LEF abstract, the power
 grid and its straps, the macros, the clocks' entry points, the resets and
 the 16 scan chains, so the chip floorplan takes either grade unchanged. The
-grade is not signed off: the item listed in section 13.3 stands open.
+grade's layout of run 037 passed sign-off, and no miss remains open
+(section 13.3).
 
 13.1 What differs at the boundary
 ---------------------------------
 
-The differences are given below, measured on the layout of run 034, the
-grade's release run.
+The differences are given below, measured on the layouts of run 036 and
+run 037.
 
 =============================  ======================  ======================
-Item                           1.0 GHz, run 031        1.1 GHz, run 034
+Item                           1.0 GHz, run 036        1.1 GHz, run 037
 =============================  ======================  ======================
 ``clk`` period                 1000 ps                 909 ps
 Quad and scan port budget      450 ps                  410 ps
@@ -563,48 +566,57 @@ Pass-mask port budget          400 ps                  364 ps
 Memory port budget             550 ps                  500 ps
 Register port budget           1600 ps on 4 ns         1600 ps on 4 ns
 Reset and crossing bound       1000 ps                 909 ps
-Mean ``clk`` arrival, SS       248.4 ps                249.1 ps
-Mean ``reg_clk`` arrival, SS   259.3 ps                258.8 ps
-SLVT cells                     0                       193 (0.2%)
-Power, sign-off workload       83.7 mW                 89.4 mW
+Mean ``clk`` arrival, SS       246.5 ps                244.6 ps
+Mean ``reg_clk`` arrival, SS   257.8 ps                257.8 ps
+SLVT cells                     0                       270 (0.3%)
+Power, sign-off workload       83.8 mW                 89.3 mW
 Static drop on VDD             1.51%                   1.60%
 Hand-off views                 ``handoff/``            ``handoff/zrop_1100/``
 =============================  ======================  ======================
 
 The port budgets are the same shares of the core period as at 1.0 GHz,
 rounded up to a whole picosecond. The arrivals are the own clock check's
-means over the port registers. The LEF abstract and the pin order files of
-the two grades are equal, while the timing models and the hand-off SDC
-differ in every delay, and the SDC in its reference pins. The grade's
-layout also holds one buffer more than the 1.0 GHz one, a BUFx4f on the
-scan-enable net of the replay buffer's clock gates, added by its routed
-fixes. Against run 030, whose views the grade first committed, the LEF
-abstract, the pin order and the constraints of run 034 are equal, and the
-timing models move by hundredths of a picosecond, and by up to 1 ps on
-``scan_in[9]``.
+means over all registers of each clock. The LEF abstract and the pin order
+files of the two grades are equal. The timing models differ, since each is
+written from its own layout, and the hand-off SDC differs in the budgets
+of the ``clk`` ports and in its reference pins. The two layouts were
+placed and routed separately, so their cells differ, 94,766 instances
+without taps and fillers in run 037 against 94,759 in run 036. The
+grade's routed fixes found no load pin over the slew limit and no V1 cut
+under the corner spacing on run 037, so its database passed through them
+unchanged.
 
 13.2 Reading the views
 ----------------------
 
 The grade's views are read as in sections 10 and 11, from
-``build/zrop_1100/views`` and ``handoff/zrop_1100``. Its models were checked
-against the routed block on every signal port bit at SS, TT and FF and lie
-0.00 to 0.01 ps on the pessimistic side. The top must not mix the views of
-the two grades, since their clock arrivals and arcs differ.
+``build/zrop_1100/views`` and ``handoff/zrop_1100``. Their read-back on
+run 037 passed every item of section 10. The hand-off SDC gives setup
++3.2 ps and hold +27.9 ps at SS in ``func``, where sign-off gave +3.2 ps
+and +27.2 ps, and setup +647.6 ps and hold +27.9 ps in ``shift``, where
+sign-off gave +647.3 ps and +27.2 ps. The models were checked against the
+routed block on every signal port bit at SS, TT and FF and lie 0.00 to
+0.01 ps on the pessimistic side. The top must not mix the views of the two
+grades, since their clock arrivals and arcs differ.
 
 13.3 Open misses
 ----------------
 
-The grade's open item is listed below, from run 034's sign-off. Run 030's
-slew miss at FF and its DRC marker were cleared by the routed fixes of the
-grade's flow (runs 033 and 034).
+No miss of the grade remains open. The sign-off of run 037's layout passed
+every check that applies, the bench, gate simulation and mutants among
+them. The locked testbench's ``test=functions`` passes at 0.909 ns, and no
+row is pending. The known weaknesses of the grade are listed below with
+their figures.
 
-=======================  ======================================================
-Check                    Miss
-=======================  ======================================================
-Mutants and gatesim      The locked testbench's ``test=functions`` stops in its
-                         own stimulus at 0.909 ns, before any output is
-                         compared. The block is not at fault, but the checks
-                         cannot pass until the testbench changes.
-=======================  ======================================================
-
+=============================  ======================================================
+Item                           Figure (run 037)
+=============================  ======================================================
+Clock-pin slew at TT           50.2 ps (limit 60 ps) on the leaf of
+                               ``u_mem_port/g_entry[6].u_entry_gate/u_icg_copy5``,
+                               the one leaf over 50 ps after the split of 7 leaves
+Hold at FF                     8.1 ps in ``func`` and ``shift`` from
+                               ``mem_rsp_data[220]``, against 10.0 ps in the ECO's
+                               own timing
+Hand-off SDC                   hold at SS up to 0.7 ps above sign-off's
+                               (section 13.2)
+=============================  ======================================================

@@ -32,39 +32,39 @@ The ports of module ``zrop`` are listed below. Directions are seen from
 ZROP. Every port except the clocks and the two reset inputs is sampled or
 driven on the rising edge of the clock in the last column.
 
-=================  ====  =====  ========  ===================================
-Port               Dir   Width  Clock     Function
-=================  ====  =====  ========  ===================================
-``clk``            in    1      .         Core clock, 1.0 GHz
-``rst_n``          in    1      async     Core reset, active low
-``quad_valid``     in    1      clk       Quad word is valid
-``quad_ready``     out   1      clk       ZROP accepts a quad word
-``quad_data``      in    576    clk       Quad word (section 3.1)
-``mask_valid``     out   1      clk       Mask word is valid
-``mask_ready``     in    1      clk       Receiver accepts a mask word
-``mask_data``      out   40     clk       Mask word (section 3.3)
-``mem_req_valid``  out   1      clk       Request beat is valid
-``mem_req_op``     out   2      clk       Request operation (section 4.1)
-``mem_req_tile``   out   22     clk       Tile address of the request
-``mem_req_last``   out   1      clk       Last beat of the request
-``mem_req_data``   out   256    clk       Request beat data
-``mem_req_credit`` in    1      clk       One request-beat credit returned
-``mem_rsp_valid``  in    1      clk       Response beat is valid
-``mem_rsp_last``   in    1      clk       Last beat of the response
-``mem_rsp_data``   in    256    clk       Response beat data
-``mem_rsp_credit`` out   1      clk       One response-beat credit returned
-``reg_clk``        in    1      .         Register port clock, at most 250 MHz
-``reg_rst_n``      in    1      async     Register port reset, active low
-``reg_req``        in    1      reg_clk   Access request, four-phase
-``reg_write``      in    1      reg_clk   1 for a write, 0 for a read
-``reg_addr``       in    8      reg_clk   Byte address (section 6)
-``reg_wdata``      in    32     reg_clk   Write data
-``reg_ack``        out   1      reg_clk   Access acknowledge, four-phase
-``reg_rdata``      out   32     reg_clk   Read data, valid while ``reg_ack``
-``scan_en``        in    1      static    Scan shift enable, 0 in operation
-``scan_in``        in    16     clk       Scan chain inputs
-``scan_out``       out   16     clk       Scan chain outputs
-=================  ====  =====  ========  ===================================
+==================  ====  =====  ========  ===================================
+Port                Dir   Width  Clock     Function
+==================  ====  =====  ========  ===================================
+``clk``             in    1      .         Core clock, 1.0 GHz
+``rst_n``           in    1      async     Core reset, active low
+``quad_valid``      in    1      clk       Quad word is valid
+``quad_ready``      out   1      clk       ZROP accepts a quad word
+``quad_data``       in    576    clk       Quad word (section 3.1)
+``mask_valid``      out   1      clk       Mask word is valid
+``mask_ready``      in    1      clk       Receiver accepts a mask word
+``mask_data``       out   40     clk       Mask word (section 3.3)
+``mem_req_valid``   out   1      clk       Request beat is valid
+``mem_req_op``      out   2      clk       Request operation (section 4.1)
+``mem_req_tile``    out   22     clk       Tile address of the request
+``mem_req_last``    out   1      clk       Last beat of the request
+``mem_req_data``    out   256    clk       Request beat data
+``mem_req_credit``  in    1      clk       One request-beat credit returned
+``mem_rsp_valid``   in    1      clk       Response beat is valid
+``mem_rsp_last``    in    1      clk       Last beat of the response
+``mem_rsp_data``    in    256    clk       Response beat data
+``mem_rsp_credit``  out   1      clk       One response-beat credit returned
+``reg_clk``         in    1      .         Register port clock, at most 250 MHz
+``reg_rst_n``       in    1      async     Register port reset, active low
+``reg_req``         in    1      reg_clk   Access request, four-phase
+``reg_write``       in    1      reg_clk   1 for a write, 0 for a read
+``reg_addr``        in    8      reg_clk   Byte address (section 6)
+``reg_wdata``       in    32     reg_clk   Write data
+``reg_ack``         out   1      reg_clk   Access acknowledge, four-phase
+``reg_rdata``       out   32     reg_clk   Read data, valid while ``reg_ack``
+``scan_en``         in    1      static    Scan shift enable, 0 in operation
+``scan_in``         in    16     clk       Scan chain inputs
+``scan_out``        out   16     clk       Scan chain outputs
+==================  ====  =====  ========  ===================================
 
 ``scan_en`` is held at 0 in operation. While it is 1, every clock gate is
 open and every SRAM is disabled. The chains are defined by the netlist.
@@ -99,16 +99,16 @@ A quad is 2x2 pixels with four samples each. Within a quad, pixel ``p`` is
 at column ``p % 2`` and row ``p / 2``, and sample index ``i = 4p + s`` names
 sample ``s`` of pixel ``p``. The fields of ``quad_data`` are given below.
 
-===============  =========  ===============================================
-Field            Bits       Meaning
-===============  =========  ===============================================
-depth[i]         32i+31:32i FP32 depth of sample i, i = 0 to 15
-coverage         527:512    Bit i set when sample i is covered
-quad_x           528        Quad column within the tile, 0 or 1
-quad_y           529        Quad row within the tile, 0 or 1
-tile             551:530    Tile address
-tag              575:552    Opaque tag, returned with the mask
-===============  =========  ===============================================
+===============  ==========  ===============================================
+Field            Bits        Meaning
+===============  ==========  ===============================================
+depth[i]         32i+31:32i  FP32 depth of sample i, i = 0 to 15
+coverage         527:512     Bit i set when sample i is covered
+quad_x           528         Quad column within the tile, 0 or 1
+quad_y           529         Quad row within the tile, 0 or 1
+tile             551:530     Tile address
+tag              575:552     Opaque tag, returned with the mask
+===============  ==========  ===============================================
 
 The tile address selects one of 4,194,304 tiles. Its low 8 bits select the
 header-cache line, so tiles whose addresses differ only above bit 7 share a

@@ -707,7 +707,7 @@ Signal                             Scheme
 =================================  =========================================
 Request level to ``clk``           Two-stage synchronizer
 Done level to ``reg_clk``          Two-stage synchronizer
-``reg_rst_n`` to ``clk``            Two-stage synchronizer on ``clk``, fed
+``reg_rst_n`` to ``clk``           Two-stage synchronizer on ``clk``, fed
                                    by the input itself
 Captured write, address and data   Qualified by the synchronized request
 Done read data                     Qualified by the synchronized done
@@ -1262,8 +1262,12 @@ Script                             Checks
 =================================  ==========================================
 Scan shift simulation              A pattern through every one of the 16
                                    chains in ``shift``
-Four-state reset simulation        No control output is unknown after reset
-                                   (Icarus)
+Four-state reset simulation        No control output is unknown after reset,
+                                   and at power-up, with both resets in
+                                   seven orders and overlaps, no register
+                                   access starts before the first request
+                                   and CONTROL reads its reset value
+                                   (Icarus, both ``LANES`` values)
 Yield-rule check                   Padding kept and no shape on a reserved
                                    M7 track
 Clock script                       Insertion delay, skew and non-leaf clock
@@ -1332,6 +1336,14 @@ timing at 909 ps and every layout, clock and own check, and its sign-off
 leaves open only ``mutants`` and ``gatesim``, where the locked testbench
 stops in its own stimulus at 0.909 ns (design review, row R34). The grade
 is therefore released unsigned, with that item in ``signoff/pending``.
+
+The layouts of runs 036 (1.0 GHz) and 037 (1.1 GHz) replace those of
+release 1.3 for both grades. They carry the RTL change of section 12.5 and
+were built by the flow of commit fd1b580 from a clean checkout with an
+empty build folder. The testbench was copied in again from the lock, and
+its range-case search no longer stops at 0.909 ns, so the grade's
+``mutants`` and ``gatesim`` pass and ``signoff/pending`` is empty. Both
+grades are signed off, and their hand-off views are those of these runs.
 
 13 The 1.1 GHz grade
 ====================

@@ -14,12 +14,15 @@ route. Hold is at SS and FF. Overflow counts gcell edges of global routing.
 Cells exclude taps and macros; area is the standard-cell and macro area that
 OpenROAD reports. Bench and mutant figures are in the record Bench, mutants
 and survivors (run 005). Runs up to 009 are on RTL e89425d, and runs
-from 010 on the frozen RTL of commit 1ad1e20, run 010 on the outline of
+from 010 to 035 on the frozen RTL of commit 1ad1e20, run 010 on the outline of
 280.0 x 215.4 um and the later runs on the frozen outline of 279.7 x
 215.1 um. Runs 013 to 016 start from the databases of run 011, and run 017
 joins their fixes in one flow from synthesis. From run 017 on, hold at
 global route includes the crossing paths that ``shift`` times, and runs
-020 to 023, 026 and 027 are ``make signoff`` from clean checkouts.
+020 to 023, 026 and 027 are ``make signoff`` from clean checkouts. Runs
+036 and 037 are on the RTL of commit 0a9fb18, which adds the register-port
+reset's synchronizer on ``clk`` (design review, row R37), and were built
+from a clean checkout with an empty build folder.
 
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area    Record
@@ -79,11 +82,15 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 031    detailed route    7.9       .         17.1, -8.1   .         0       26,730  1.0 GHz grade of 1.3
 031    timing ECO        8.0       .         29.6, 2.6    .         0       .       1.0 GHz grade of 1.3
 035    timing ECO        8.0       .         29.6, 2.6    .         0       .       1.0 GHz grade at the routed fixes
+036    tree and repair   3.1       .         18.6, 9.2    .         .       .       Reset mend, 1.0 GHz grade
+036    global route      3.2       .         13.9, 4.7    0         .       .       Reset mend, 1.0 GHz grade
+036    detailed route    4.5       .         1.4, -0.3    .         0       .       Reset mend, 1.0 GHz grade
+036    timing ECO        5.8       .         27.6, 7.0    .         0       26,459  Reset mend, 1.0 GHz grade
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 
-Runs 028 to 030 and 032 to 034 time, build or sign off the 1.1 GHz grade
-(``zrop_1100``, 909 ps); their slack is at 909 ps, and the table below
-keeps them apart from the 1.0 GHz rows above.
+Runs 028 to 030, 032 to 034 and 037 time, build or sign off the 1.1 GHz
+grade (``zrop_1100``, 909 ps). Their slack is at 909 ps, and the table
+below keeps them apart from the 1.0 GHz rows above.
 
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area    Record
@@ -101,6 +108,11 @@ Run    Stage             WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC     Area
 034    global route      -10.6     -0.027    27.7, 3.5    0         .       26,730  Release run of the grade
 034    timing ECO        1.3       .         25.8, 8.4    .         .       .       Release run of the grade
 034    routed fixes      1.3       .         25.8, 8.4    .         0       .       Release run of the grade
+037    tree and repair   -3.3      .         18.6, 9.2    .         .       .       Reset mend, 1.1 GHz grade
+037    global route      -4.7      .         12.9, 2.1    0         .       .       Reset mend, 1.1 GHz grade
+037    detailed route    -10.1     .         2.7, -7.4    .         0       .       Reset mend, 1.1 GHz grade
+037    timing ECO        3.2       .         27.9, 8.6    .         0       .       Reset mend, 1.1 GHz grade
+037    routed fixes      3.2       .         27.9, 8.6    .         0       .       Reset mend, 1.1 GHz grade
 =====  ================  ========  ========  ===========  ========  ======  ======  ==================================
 
 Run 022 is the release run of 1.0, run 026 that of 1.1 and run 027,
@@ -109,12 +121,13 @@ which repeats run 026's layout byte for byte, that of 1.2. Runs 024 and
 ECO runs as a clock step and a timing step. The figures of the whole
 sign-off runs are in runs/signoff.csv, written by ``signoff run
 signoff/zrop.toml --record`` (first in run 011, last on the layout of run
-027), and for ``zrop_1100`` by ``signoff run signoff/zrop_1100.toml
---record`` on run 034's layout (first on run 030's). Run 031, the 1.0 GHz
+036), and for ``zrop_1100`` by ``signoff run signoff/zrop_1100.toml
+--record`` on run 037's layout (first on run 030's). Run 031, the 1.0 GHz
 grade of release 1.3, rebuilt run 027's layout byte for byte, and run 035
 signed it off again at the release's flow with no stage rerun. Run 034 is
-the release run of the grade. The grade's DRC count is sign-off's deck on its sampled
-windows.
+the release run of the grade in 1.3. Runs 036 and 037 lay out both grades
+again on the RTL with the register-port reset mend. The grade's DRC count
+is sign-off's deck on its sampled windows.
 
 The commits that the records of runs 017 to 019 name (98ffe36 for run 017,
 c8c9973 for run 018, aeefca2 for run 019) were not kept: the repository
