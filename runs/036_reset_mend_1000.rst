@@ -108,5 +108,10 @@ from commit e2cf032, with the grade's sign-off run of run 037 beside it::
 
 It found the 10 committed views equal to those built and wrote the grade's
 16 figures to runs/signoff.csv in place of run 027's (commit d3ce685).
+``signoff run signoff/zrop.toml --release`` then ran again from commit
+d3ce685, with the grade's release run and CI beside it::
+
+    SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, levels,
+      faults
 
 The layout is shown in ``036_final_layout.png``.

@@ -26,8 +26,9 @@ passed, and `signoff/pending` is empty.** Both layouts were built by the
 flow of commit fd1b580 from a clean checkout with an empty build folder,
 side by side on 8 threads each. The hand-off views were committed from
 them (commits a7319a3 and 47783f1), and the figures below are from their
-sign-off runs at commit e2cf032, whose flow, views and checks are those
-of the README's commit; later commits add only records and documents.
+sign-off runs at commits e2cf032 (`--record`) and d3ce685 and 87fc70e
+(`--release`), whose flow, views and checks are those of the README's
+commit; later commits add only records and documents.
 
 The mend changed the RTL after freeze for the first time (specification,
 section 12.5). At power-up with both resets overlapping, the core reset
@@ -41,7 +42,7 @@ values. Six of them failed before the mend, and all pass after it (run
 
 The 1.0 GHz grade (`zrop`), run 036: timing at 1 ns with +5.8 ps of setup
 at SS and +7.0 ps of hold at FF, 0 DRC markers in the deck's sampled
-windows, 1.51% of static drop on VDD at 83.8 mW. Its sign-off, `signoff run signoff/zrop.toml --record` at commit e2cf032, gave SIGNOFF PASS with 29 checks passed and wrote its figures to `runs/signoff.csv`.
+windows, 1.51% of static drop on VDD at 83.8 mW. Its sign-off, `signoff run signoff/zrop.toml --record` at commit e2cf032, gave SIGNOFF PASS with 29 checks passed and wrote its figures to `runs/signoff.csv`. After those were committed, `signoff run --release` at commit d3ce685 gave SIGNOFF PASS with 30 checks passed, the record among them.
 
 The 1.1 GHz grade (`zrop_1100`), run 037: the same RTL at 909 ps in the
 frozen outline and pin order, with SLVT allowed in setup repair after the
@@ -188,8 +189,9 @@ runs `signoff run signoff/zrop_1100.toml --only lock,design` and the grade's
 `signoff run --early` on the same placed database, which has the grade's
 ports, floorplan and taps, so that its constraints are read back against
 its limits. The grade's flow, its routed fixes among them, does not run in
-CI. CI took 1,830 s on commit 89c5092 from a clean clone with an empty
-HOME, with the flows of runs 036 and 037 beside it.
+CI. CI passed in 2,088 s on commit 87fc70e from a clean clone with an
+empty HOME, with two sign-off runs beside it; later commits add only
+records and documents.
 
 The grade is chosen with `GRADE`: `make` builds the 1.0 GHz grade in
 `build/zrop` and `make GRADE=zrop_1100` the 1.1 GHz grade in
