@@ -47,7 +47,7 @@ windows, 1.51% of static drop on VDD at 83.8 mW. Its sign-off, `signoff run sign
 The 1.1 GHz grade (`zrop_1100`), run 037: the same RTL at 909 ps in the
 frozen outline and pin order, with SLVT allowed in setup repair after the
 tree (specification, section 13) and the routed fixes after the ECO
-(section 13.7), which found nothing to mend on this layout. Timing closed at 909 ps with +3.2 ps of setup at SS and +8.1 ps of hold at FF, with 0.3% SLVT, 0 DRC markers in the sampled windows and 1.60% of static drop at 89.3 mW. Its sign-off, `signoff run signoff/zrop_1100.toml --record` at commit e2cf032, gave SIGNOFF PASS with 29 checks passed, `mutants` and `gatesim` at 0.909 ns among them.
+(section 13.7), which found nothing to mend on this layout. Timing closed at 909 ps with +3.2 ps of setup at SS and +8.1 ps of hold at FF, with 0.3% SLVT, 0 DRC markers in the sampled windows and 1.60% of static drop at 89.3 mW. Its sign-off, `signoff run signoff/zrop_1100.toml --record` at commit e2cf032, gave SIGNOFF PASS with 29 checks passed, `mutants` and `gatesim` at 0.909 ns among them. After those figures were committed, `signoff run --release` at commit 87fc70e gave SIGNOFF PASS with 30 checks passed.
 
 The locked testbench, copied in again, now passes `test=functions` at
 0.909 ns: its range-case search ends in a fixed sweep of slopes when the
@@ -142,7 +142,7 @@ The targets are given below for each grade, with the run of each figure.
 | Hand-off views | read back, committed ones rebuilt equal | pass, 10 of 10 rebuilt | pass, 10 of 10 rebuilt | make views, whole sign-off |
 | Timing model against the block, 1,272 port bits | never optimistic, at most 20 ps pessimistic | 0.00 to 0.01 ps | 0.00 to 0.01 ps | make views |
 | Hand-off SDC in OpenSTA | no unconstrained endpoint | 0 in both modes | 0 in both modes | make views |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | whole sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record run), 30 (release run) | SIGNOFF PASS, 29 passed (record run), 30 (release run) | whole sign-off |
 
 The planned size is derived in the specification (section 1.1), and the
 grade's plan and budget in section 13.
