@@ -84,5 +84,11 @@ clock at SS, TT and FF (insertion 294.0, 222.9 and 184.7 ps; skew 69.7,
 25.3 ps against 45.5 ps; 92.9% of non-leaf clock wire on M6 and M7), scan
 shift and the four-state reset.
 
+``signoff run signoff/zrop_1100.toml --release`` then ran from commit
+87fc70e, with run 036's release run and CI beside it::
+
+    SIGNOFF PASS zrop_1100: 30 passed; not applicable: frozen, antenna,
+      levels, faults
+
 
 The layout is shown in ``037_final_layout.png``.
